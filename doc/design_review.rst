@@ -1,0 +1,188 @@
+Design review
+=============
+
+The plan was reviewed twice before design work by reviewers who had only the requirements and the plan,
+and who worked concrete cases through it. Every finding below held for the plan, and the design was
+changed for each. The last column names the test or run that covers it; a run that has not been made yet
+is marked as planned.
+
+Severity is serious where the block would give wrong results, lose data, hang or miss a binding target,
+and moderate where it would do so only in a corner case or by a small margin.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - With nine micro-rotations a vectoring turns at most 99.7 degrees, so an element with a negative real
+       part (H11 = -1 + 0.1j of full scale) comes out at (0.27, 0.97) instead of (1.005, 0), and the next
+       Givens rotation takes 0.97 of full scale as zero.
+     - serious
+     - A quadrant stage negates x and y when x is negative, and its decision is passed to followers like a
+       direction bit.
+     - Bench run ``quadrants`` (every quadrant, phases of exactly 180 and -90 degrees) against the model.
+   * - O2
+     - An all-(1 + j) rank-1 matrix reaches 9.32 times full scale inside a sweep-2 vectoring before gain
+       compensation, and 18 bits wrap.
+     - serious
+     - Gain compensation is the first arithmetic stage of every operation, and inputs enter at half scale,
+       so no value exceeds the vector's magnitude (at most 92,682 of 131,071).
+     - Model headroom report; bench run ``quadrants`` (all 32767 + 32767j, all -32768 - 32768j, rank 1).
+   * - O3
+     - With one result SRAM per segment, reserved again only once drained, 2-tone segments ran at
+       16 M matrices/s.
+     - serious
+     - The two result SRAMs form one 512-word circular store with space reserved per tone, and writes win a
+       macro conflict.
+     - Bench run ``short`` (back-to-back 1-, 2- and 16-tone segments, rate checked at 100 M matrices/s).
+   * - O4
+     - With followers one cycle behind, a quadrant stage and L = 12, the best schedules reached 380 cycles
+       at 24 rotators and 414 at 14.
+     - serious
+     - Followers run in lockstep with the leader where a rotator is free, the quadrant decision and the gain
+       share one stage (L = N + 2), and the target is 361 cycles.
+     - Schedule report; latency measured on the RTL by the bench.
+   * - O5
+     - Row 1 of R waits up to 46 cycles across a sweep boundary and the first singular values wait 58
+       cycles for the last, so full-depth chains on every output would cost 48,000 flops.
+     - moderate
+     - Slot-addressed stores at the group borders, sized from the schedule.
+     - Schedule storage report; first synthesis cell count.
+   * - O6
+     - Four sweeps leave a median 2 to 3% error on the singular values against the exact SVD, whatever
+       N is.
+     - moderate
+     - Accuracy is specified against the floating-point result of the same four sweeps, and the floor is
+       reported separately.
+     - Model accuracy report.
+   * - E1
+     - A core reset during position pair 3 makes the receiver take the rest of that run as pair 0, and every
+       later segment mixes two segments.
+     - serious
+     - A segment start flag, and after a reset or framing error the receiver drops beats until the next
+       one.
+     - Bench runs ``core_reset`` and ``framing``.
+   * - E2
+     - A new noise threshold applied at a bank switch reached about 37 tones of the previous segment, and a
+       second write could change the live registers inside the core's capture window.
+     - serious
+     - A shadow copy frozen until the core acknowledges, taken at a segment start and carried with the
+       segment into metrics and report.
+     - Bench run ``config``.
+   * - E3
+     - A status read while ``rst_n`` is low never got ``cfg_ack``, and a reset just after the core's answer
+       gave a 709 ps acknowledge.
+     - serious
+     - The core's reset state is synchronized into ``cfg_clk``, core reads are answered at once while the
+       core is in reset, and ``cfg_ack`` is held until the request falls.
+     - Bench run ``core_reset``.
+   * - E4
+     - A flop with a synchronous reset still showed ready at the first edge after ``rst_n`` fell.
+     - moderate
+     - ``est_ready`` is cleared one edge before the rest of the core is reset (see S4 for why this is no
+       longer an asynchronous force).
+     - Bench run ``core_reset``.
+   * - E5
+     - A registered ``rpt_ready`` advances a word after the sink has stopped.
+     - moderate
+     - ``rpt_ready`` drives the output register's load enable directly.
+     - Bench run ``stalls``.
+   * - E6
+     - Stitching by location toward the east edge can end a chain on a synchronizer's first stage.
+     - moderate
+     - The stitch script never ends a chain there.
+     - Floorplan and scan check in CI, seen to fail on a planted chain.
+   * - E7
+     - A 273-PRB carrier gives odd segment lengths, and padding tones would enter the averages.
+     - moderate
+     - A one-tone flag on the last beat of each run.
+     - Bench run ``short`` (1, 3 and 255 tones).
+   * - B1
+     - 24 rotators make about 95,000 instances and 16,500 um2, and the array slot would start at 84%.
+     - serious
+     - ``ROTATORS`` is set from the first synthesis, and the outline follows the real area.
+     - First synthesis report and placed utilization.
+   * - B2
+     - Carrying long-lived values through rotators costs about 27 operations per matrix.
+     - serious
+     - The border stores of O5, with operations counted with any carry operations.
+     - Schedule report; workload throughput figure.
+   * - B3
+     - A clock trunk tapped from west to east puts the west port registers about 125 ps early and the east
+       ones about 80 ps late.
+     - serious
+     - The clock root is at the middle of the strip and the tree builder balances every sink.
+     - Port-register arrival report after the clock tree (planned).
+   * - B4
+     - A global schedule needs about 3,500 wires across the array's midline against about 2,800 usable
+       tracks.
+     - serious
+     - One rotator group per sweep, west to east, and inputs that read only their own and neighbouring
+       chains, with the wire count at each cut held to 60% of the tracks.
+     - Schedule cut report; global-route congestion map (planned).
+   * - B5
+     - The locked ceiling of 160,000 cells lets synthesis pass what one sign-off level fits here.
+     - moderate
+     - Synthesis stays at or below 100,000 cells.
+     - First synthesis report.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A column-1 Givens rotation has one leader and six followers, so lockstep needs seven rotators at
+       once, more than a sweep group holds.
+     - serious
+     - Each rotator's decision bits pass through a short delay line, so a follower can start some cycles
+       after its leader. The schedule counts those delays in II and latency.
+     - Schedule report; bench runs against the model.
+   * - S2
+     - With subbands of four tones and ``rpt_ready`` held low, averaged metrics computed ahead of the result
+       store have nowhere to go.
+     - serious
+     - Metrics and averages are computed from the read side of the result store, so they stop with the
+       link.
+     - Bench run ``stalls`` (``rpt_ready`` held low until the store fills, subband size 1).
+   * - S3
+     - A diagonal matrix passes the sweeps unchanged, so unsorted values mix layers in the averages and give
+       a condition number below 0 dB.
+     - serious
+     - The four values are sorted in descending order before the store, and the model does the same.
+     - Bench run ``quadrants`` (diag(0.1, 0.8, 0.5, 0.3) and diag(0.8, 0.1, 0.5, 0.3)).
+   * - S4
+     - An asynchronously asserted reset reaches ``est_ready`` and synchronous-reset flops at any time, so
+       the estimator and the core can see a metastable value.
+     - serious
+     - Both resets are synchronized on assertion as well as release, and ``est_ready`` falls one edge
+       before the rest of the core is reset.
+     - Bench run ``core_reset``; the reset structure is checked by the sign-off crossing check (planned).
+   * - S5
+     - A register-port reset during a commit clears the shadow copy while the core may still sample it.
+     - serious
+     - The shadow copy has no reset and loads only when the request and the synchronized acknowledge are
+       both low.
+     - Bench run ``cfg_reset``.
+   * - S6
+     - With II = 12, alternating 256- and 17-tone segments reach only 94 M matrices/s, since the short
+       segment's bank waits for the long one.
+     - serious
+     - II is bounded at 10, which gives at least 101 M matrices/s for alternating 256-tone and short
+       segments.
+     - Bench run ``mix`` (rate checked at 100 M matrices/s).
