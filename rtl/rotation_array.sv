@@ -1,0 +1,272 @@
+// Rotation array
+module rotation_array
+  import paola_schedule_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  output logic         issue_slot,
+  input  logic         mat_valid,
+  input  logic [511:0] mat_data,
+  output logic         res_valid,
+  output logic [71:0]  res_sigma
+);
+
+  // Slot ring
+  logic [II-1:0] slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot <= II'(1);
+    end else begin
+      slot <= {slot[II-2:0], slot[II-1]};
+    end
+  end
+
+  assign issue_slot = slot[0];
+
+  // Track matrices in flight
+  logic                   accept;
+  logic                   busy;
+  logic [VALID_DEPTH-1:0] valid_history;
+
+  assign accept = issue_slot & mat_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_history <= '0;
+    end else if (issue_slot) begin
+      valid_history <= (valid_history << 1) | VALID_DEPTH'(mat_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= accept | (|valid_history);
+    end
+  end
+
+  // Matrix input register
+  logic        input_clk;
+  logic [14:0] input_part [32];
+
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  for (genvar q = 0; q < 16; q++) begin : g_element
+    always_ff @(posedge input_clk) begin
+      input_part[2*q]   <= mat_data[32*q+31 -: 15];
+      input_part[2*q+1] <= mat_data[32*q+15 -: 15];
+    end
+  end
+
+  // Operand sources
+  logic signed [17:0] source_value [SOURCES];
+  logic [N:0]         decision_tap [ROTATORS][DECISION_TAPS];
+
+  assign source_value[0] = '0;
+
+  for (genvar p = 0; p < 32; p++) begin : g_input_source
+    assign source_value[SOURCE_INPUT+p] = {{3{input_part[p][14]}}, input_part[p]};
+  end
+
+  // Rotators with their chains
+  for (genvar r = 0; r < ROTATORS; r++) begin : g_rotator
+    logic               rotator_clk;
+    logic signed [17:0] candidate_x [II];
+    logic signed [17:0] candidate_y [II];
+    logic [II-1:0]      negate_x_slot;
+    logic [II-1:0]      negate_y_slot;
+    logic signed [17:0] chosen_x;
+    logic signed [17:0] chosen_y;
+    logic signed [17:0] select_x;
+    logic signed [17:0] select_y;
+    logic [N:0]         vectoring;
+    logic [N:0]         follow;
+    logic [N:0]         decision;
+    logic signed [17:0] result_x;
+    logic signed [17:0] result_y;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (busy),
+      .test_enable (scan_en),
+      .gated_clk   (rotator_clk)
+    );
+
+    // Pick operands by slot
+    for (genvar s = 0; s < II; s++) begin : g_slot
+      assign candidate_x[s] = source_value[X_SOURCE[r][s]];
+      assign candidate_y[s] = source_value[Y_SOURCE[r][s]];
+      assign negate_x_slot[s] = slot[s] & X_NEGATE[r][s];
+      assign negate_y_slot[s] = slot[s] & Y_NEGATE[r][s];
+    end
+
+    always_comb begin
+      chosen_x = '0;
+      chosen_y = '0;
+      for (int s = 0; s < II; s++) begin
+        chosen_x = chosen_x | (slot[s] ? candidate_x[s] : 18'sd0);
+        chosen_y = chosen_y | (slot[s] ? candidate_y[s] : 18'sd0);
+      end
+    end
+
+    assign select_x = (|negate_x_slot) ? -chosen_x : chosen_x;
+    assign select_y = (|negate_y_slot) ? -chosen_y : chosen_y;
+
+    // Mode and leader decisions per stage
+    for (genvar k = 0; k <= N; k++) begin : g_control
+      logic [II-1:0] vector_slot;
+      logic [II-1:0] follow_slot;
+
+      for (genvar s = 0; s < II; s++) begin : g_slot
+        localparam int AGE = (s + k + 1) % II;
+
+        if (MODE[r][s] == MODE_VECTOR) begin : g_vector
+          assign vector_slot[s] = slot[AGE];
+          assign follow_slot[s] = 1'b0;
+        end else if (MODE[r][s] == MODE_ROTATE) begin : g_rotate
+          assign vector_slot[s] = 1'b0;
+          assign follow_slot[s] = slot[AGE] & decision_tap[LEADER[r][s]][DELTA[r][s]][k];
+        end else begin : g_idle
+          assign vector_slot[s] = 1'b0;
+          assign follow_slot[s] = 1'b0;
+        end
+      end
+
+      assign vectoring[k] = |vector_slot;
+      assign follow[k] = |follow_slot;
+    end
+
+    rotator #(
+      .STAGES (N)
+    ) u_rotator (
+      .clk       (rotator_clk),
+      .select_x  (select_x),
+      .select_y  (select_y),
+      .vectoring (vectoring),
+      .follow    (follow),
+      .decision  (decision),
+      .result_x  (result_x),
+      .result_y  (result_y)
+    );
+
+    // Result chains
+    logic [CHAIN_X_DEPTH[r]:0][17:0] chain_x;
+    logic [CHAIN_Y_DEPTH[r]:0][17:0] chain_y;
+
+    array_delay_line #(
+      .WIDTH (18),
+      .DEPTH (CHAIN_X_DEPTH[r])
+    ) u_chain_x (
+      .clk     (rotator_clk),
+      .data_in (result_x),
+      .taps    (chain_x)
+    );
+
+    array_delay_line #(
+      .WIDTH (18),
+      .DEPTH (CHAIN_Y_DEPTH[r])
+    ) u_chain_y (
+      .clk     (rotator_clk),
+      .data_in (result_y),
+      .taps    (chain_y)
+    );
+
+    for (genvar k = 0; k < CHAIN_TAPS; k++) begin : g_chain_source
+      if (k <= CHAIN_X_DEPTH[r]) begin : g_x
+        assign source_value[SOURCE_CHAIN+(2*r)*CHAIN_TAPS+k] = chain_x[k];
+      end else begin : g_x_unused
+        assign source_value[SOURCE_CHAIN+(2*r)*CHAIN_TAPS+k] = '0;
+      end
+
+      if (k <= CHAIN_Y_DEPTH[r]) begin : g_y
+        assign source_value[SOURCE_CHAIN+(2*r+1)*CHAIN_TAPS+k] = chain_y[k];
+      end else begin : g_y_unused
+        assign source_value[SOURCE_CHAIN+(2*r+1)*CHAIN_TAPS+k] = '0;
+      end
+    end
+
+    // Decision line for followers
+    logic [DECISION_DEPTH[r]:0][N:0] decision_line;
+
+    array_delay_line #(
+      .WIDTH (N + 1),
+      .DEPTH (DECISION_DEPTH[r])
+    ) u_decision_line (
+      .clk     (rotator_clk),
+      .data_in (decision),
+      .taps    (decision_line)
+    );
+
+    for (genvar k = 0; k < DECISION_TAPS; k++) begin : g_decision_tap
+      if (k <= DECISION_DEPTH[r]) begin : g_used
+        assign decision_tap[r][k] = decision_line[k];
+      end else begin : g_unused
+        assign decision_tap[r][k] = '0;
+      end
+    end
+  end
+
+  // Stores for long waits
+  for (genvar t = 0; t < STORES; t++) begin : g_store
+    logic                            store_clk;
+    logic [STORE_DEPTH[t]:0][17:0]   store_line;
+
+    // Shift only in the producer's result slot, so each entry holds for II cycles
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (busy & slot[STORE_SLOT[t]]),
+      .test_enable (scan_en),
+      .gated_clk   (store_clk)
+    );
+
+    array_delay_line #(
+      .WIDTH (18),
+      .DEPTH (STORE_DEPTH[t])
+    ) u_line (
+      .clk     (store_clk),
+      .data_in (source_value[SOURCE_CHAIN+(2*STORE_ROTATOR[t]+STORE_PORT[t])*CHAIN_TAPS]),
+      .taps    (store_line)
+    );
+
+    for (genvar k = 0; k < STORE_TAPS; k++) begin : g_store_source
+      if (k < STORE_DEPTH[t]) begin : g_used
+        assign source_value[SOURCE_STORE+t*STORE_TAPS+k] = store_line[k+1];
+      end else begin : g_unused
+        assign source_value[SOURCE_STORE+t*STORE_TAPS+k] = '0;
+      end
+    end
+  end
+
+  // Result register
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (busy & slot[OUTPUT_SLOT]),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  for (genvar j = 0; j < 4; j++) begin : g_sigma
+    always_ff @(posedge result_clk) begin
+      res_sigma[18*j+17 -: 18] <= source_value[OUTPUT_SOURCE[j]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      res_valid <= 1'b0;
+    end else begin
+      res_valid <= slot[OUTPUT_SLOT] & valid_history[VALID_DEPTH-1];
+    end
+  end
+
+endmodule
