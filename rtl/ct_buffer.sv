@@ -170,8 +170,8 @@ module ct_buffer (
 
   // Follow the read through the macro
   logic [2:0] read_valid;
-  logic [2:0] read_bank_pipe;
-  logic [2:0] read_odd_pipe;
+  logic [1:0] read_bank_pipe;
+  logic [1:0] read_odd_pipe;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -182,8 +182,22 @@ module ct_buffer (
   end
 
   always_ff @(posedge clk) begin
-    read_bank_pipe <= {read_bank_pipe[1:0], read_bank};
-    read_odd_pipe  <= {read_odd_pipe[1:0], read_addr[0]};
+    read_bank_pipe <= {read_bank_pipe[0], read_bank};
+    read_odd_pipe  <= {read_odd_pipe[0], read_addr[0]};
+  end
+
+  // Decode one lane select for each position pair
+  // Every pair gets its own one-hot select flops, because a single bank and parity select would fan
+  // out to all 512 bits of the read mux across the whole buffer.
+  logic [3:0] pair_select [8];
+
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < 8; pair++) begin
+      pair_select[pair] <= {read_bank_pipe[1] & read_odd_pipe[1],
+                            read_bank_pipe[1] & ~read_odd_pipe[1],
+                            ~read_bank_pipe[1] & read_odd_pipe[1],
+                            ~read_bank_pipe[1] & ~read_odd_pipe[1]};
+    end
   end
 
   // Select the bank and restore position order
@@ -196,7 +210,10 @@ module ct_buffer (
 
   always_comb begin
     for (int pair = 0; pair < 8; pair++) begin
-      ordered[64*pair +: 64] = lane_rdata[read_bank_pipe[2]][read_odd_pipe[2] ? (pair ^ 4) : pair];
+      ordered[64*pair +: 64] = ({64{pair_select[pair][0]}} & lane_rdata[0][pair])
+                             | ({64{pair_select[pair][1]}} & lane_rdata[0][pair ^ 4])
+                             | ({64{pair_select[pair][2]}} & lane_rdata[1][pair])
+                             | ({64{pair_select[pair][3]}} & lane_rdata[1][pair ^ 4]);
     end
   end
 
