@@ -1,0 +1,30 @@
+# Tool commands
+
+THREADS := 4
+
+# Check that a tool is installed
+require = @command -v $(1) >/dev/null || { echo "$(1) is not installed"; exit 1; }
+
+# Synthesis
+SYNTH_TOOL := gatesyn
+SYNTHESIZE = gatesyn tools/synth.tcl $(TOP) $(SYNTH_DIR) $(SDC_FILE) $(RTL_FILES)
+
+# Simulation of the testbench
+SIM_TOOL := poppy
+SIMULATE = tclsh tools/bench.tcl $(DESIGN_JSON) $(SIM_DIR)
+
+# Equivalence
+EQUIV_TOOL := eqcheck
+PROVE = tclsh tools/eqcheck.tcl $(DESIGN_JSON)
+
+# Layout through the stock flow
+# The router takes the synthesized netlist as given. Marking the flow's own synthesis
+# results as old (-o) keeps each call from synthesizing again. DONT_USE_CELLS goes on the
+# command line because the platform sets it, and it adds the flops without a scan twin.
+PNR_TOOL := laypnr
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
+  NUM_CORES=$(THREADS) OPENROAD_EXE=$(shell command -v laypnr) \
+  SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
