@@ -1,0 +1,84 @@
+# Paola-MCA build
+
+SHELL := /bin/bash
+
+DESIGN_JSON := design.json
+SDC_FILE := constraints/paola_mca.sdc
+FLOW_CONFIG := flow/config.mk
+SIGNOFF_CONFIG := signoff/paola_mca.toml
+
+# Read the design description
+design_field = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN_JSON)"))$(1); print(" ".join(value) if isinstance(value, list) else value)' 2>/dev/null)
+TOP := $(call design_field,["top"])
+RTL_FILES := $(call design_field,["files"])
+
+# Build folders
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SIM_DIR := build/sim
+FLOW_WORK := build/flow
+RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/base
+PLACED_DEF := $(RESULTS)/3_place.odb.def
+PLACED_NETLIST := $(RESULTS)/3_place.odb.v
+EQUIV_DIR := build/eqcheck
+
+include tools/tools.mk
+
+.PHONY: all check sim synth floorplan place cts route finish placed-def placed-netlist \
+  signoff-bench signoff-early eqcheck signoff clean
+
+all: finish
+
+# Tests
+check: sim
+
+sim: $(DESIGN_JSON)
+	$(call require,$(SIM_TOOL))
+	$(SIMULATE)
+
+signoff-bench: $(DESIGN_JSON)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILE) tools/synth.tcl
+	$(call require,$(SYNTH_TOOL))
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+
+# Layout
+# A new netlist or SDC starts the layout over, since the flow takes both as given.
+$(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(SDC_FILE)
+	rm -rf $(FLOW_WORK)/results/asap7/$(TOP) $(FLOW_WORK)/logs/asap7/$(TOP) \
+	  $(FLOW_WORK)/reports/asap7/$(TOP) $(FLOW_WORK)/objects/asap7/$(TOP)
+	mkdir -p $(RESULTS)
+	cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc
+	cp $(SYNTH_NETLIST) $@
+
+floorplan place cts route finish: $(RESULTS)/1_2_yosys.v
+	$(call require,$(PNR_TOOL))
+	$(FLOW_MAKE) $@
+
+placed-def: place
+	$(FLOW_MAKE) 3_place.odb.def
+
+placed-netlist: place
+	$(FLOW_MAKE) 3_place.odb.v
+
+# Checks on the layout
+signoff-early: placed-def
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# Prove the last netlist of the layout, else the synthesized one
+eqcheck: $(SYNTH_NETLIST)
+	$(call require,$(EQUIV_TOOL))
+	$(PROVE) $$(ls $(RESULTS)/6_final.v $(PLACED_NETLIST) $(SYNTH_NETLIST) 2>/dev/null | head -n 1) \
+	  $(SYNTH_DIR)/hints $(EQUIV_DIR)
+
+# Sign-off of the whole block
+signoff: synth finish
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(SIM_DIR) $(FLOW_WORK) $(EQUIV_DIR)
