@@ -31,7 +31,9 @@ module est_rx (
   output logic         framing_error
 );
 
-  // Beat with flags and the setting at the moment it is taken
+  // Capture the core setting with every beat
+  // A start beat can wait in the skid buffer for a free bank, and its segment must keep the setting of
+  // the edge at which the link handed it over.
   typedef struct packed {
     logic         start;
     logic         last;
@@ -78,8 +80,7 @@ module est_rx (
   end
 
   // Drive ready from a flop
-  // The early reset clears ready one edge before the rest of the core is reset, so that no beat is
-  // taken by logic that is about to be cleared.
+  // Ready takes the synchronizer output, one edge ahead of the core reset.
   always_ff @(posedge clk) begin
     if (rst_sync) begin
       est_ready <= 1'b0;
@@ -111,7 +112,7 @@ module est_rx (
     skid <= link_beat;
   end
 
-  // Framing state
+  // Hold the framing state
   logic       segment_open;
   logic       own_bank;
   logic       stray_counts;
