@@ -169,22 +169,26 @@ def fetch(values, source, zero):
     return -values[reference] if negate else values[reference]
 
 
-def run_fixed(elements, depth):
-    elements = np.asarray(elements, dtype=np.int64)
-    count = elements.shape[0]
-    values = {}
-    scaled = elements >> 1
-    for q in range(16):
-        for part in (0, 1):
-            values["input", q, part] = scaled[:, q // 4, q % 4, part]
-    zero = np.zeros(count, dtype=np.int64)
+def vector_select(condition, when_true, when_false):
+    return np.where(condition, when_true, when_false)
+
+
+def vector_magnitude(value):
+    return int(np.abs(value).max())
+
+
+def scalar_select(condition, when_true, when_false):
+    return when_true if condition else when_false
+
+
+def sweep_operations(values, depth, zero, select, magnitude):
     decisions = {}
     peak = 0
 
     for operation in OPERATIONS:
         x = fetch(values, operation.x_source, zero)
         y = fetch(values, operation.y_source, zero)
-        peak = max(peak, int(np.abs(x).max()), int(np.abs(y).max()))
+        peak = max(peak, magnitude(x), magnitude(y))
 
         # Quadrant and gain stage
         if operation.vectoring:
@@ -192,11 +196,11 @@ def run_fixed(elements, depth):
             signs = []
         else:
             turn, signs = decisions[operation.leader]
-        x = np.where(turn, -x, x)
-        y = np.where(turn, -y, y)
+        x = select(turn, -x, x)
+        y = select(turn, -y, y)
         x = (x * GAIN) >> GAIN_SHIFT
         y = (y * GAIN) >> GAIN_SHIFT
-        peak = max(peak, int(np.abs(x).max()), int(np.abs(y).max()))
+        peak = max(peak, magnitude(x), magnitude(y))
 
         # Micro-rotations
         for i in range(depth):
@@ -207,17 +211,37 @@ def run_fixed(elements, depth):
                 clockwise = signs[i]
             x_shift = x >> i
             y_shift = y >> i
-            x, y = (np.where(clockwise, x + y_shift, x - y_shift),
-                    np.where(clockwise, y - x_shift, y + x_shift))
-            peak = max(peak, int(np.abs(x).max()), int(np.abs(y).max()))
+            x, y = (select(clockwise, x + y_shift, x - y_shift),
+                    select(clockwise, y - x_shift, y + x_shift))
+            peak = max(peak, magnitude(x), magnitude(y))
 
         if operation.vectoring:
             decisions[operation.number] = (turn, signs)
         values["op", operation.number, "x"] = x
         values["op", operation.number, "y"] = y
 
-    diagonal = np.stack([values[reference] for reference in RESULTS], axis=1)
-    return diagonal, peak
+    return [values[reference] for reference in RESULTS], peak
+
+
+def run_fixed(elements, depth):
+    elements = np.asarray(elements, dtype=np.int64)
+    scaled = elements >> 1
+    values = {}
+    for q in range(16):
+        for part in (0, 1):
+            values["input", q, part] = scaled[:, q // 4, q % 4, part]
+    zero = np.zeros(elements.shape[0], dtype=np.int64)
+    diagonal, peak = sweep_operations(values, depth, zero, vector_select, vector_magnitude)
+    return np.stack(diagonal, axis=1), peak
+
+
+# Python integers are far faster than numpy for one matrix
+def run_fixed_scalar(h, depth):
+    values = {}
+    for q in range(16):
+        for part in (0, 1):
+            values["input", q, part] = int(h[q // 4][q % 4][part]) >> 1
+    return sweep_operations(values, depth, 0, scalar_select, abs)
 
 
 def fixed_outputs(elements, depth):
@@ -305,8 +329,11 @@ def matrix_array(h):
 
 
 def sigmas_fixed(h, n=N_DEFAULT):
-    ordered, _, _ = fixed_outputs(matrix_array(h), n)
-    return [int(v) for v in ordered[0]]
+    matrix_array(h)
+    diagonal, peak = run_fixed_scalar(h, n)
+    if peak > PEAK_LIMIT:
+        raise ValueError(f"18-bit range exceeded: {peak}")
+    return sorted((value >> 1 for value in diagonal), reverse=True)
 
 
 def sigmas_float4(h):
@@ -695,6 +722,17 @@ def selftest(package):
             floating = sigmas_float4(h)
             worst = max(abs(a - b) for a, b in zip(fixed, floating))
             check(worst <= 0.01 * floating[0] + 1, f"fixed {fixed} against float {floating}")
+
+    @step("scalar against vector fixed point")
+    def _():
+        cases = [h for _, h in directed_matrices() + permuted_diagonals() + full_scale_matrices()]
+        cases += rayleigh(100, seed=15).tolist()
+        elements = np.array(cases, dtype=np.int64)
+        for depth in (6, N_DEFAULT, 14):
+            diagonal, peak = run_fixed(elements, depth)
+            for index, h in enumerate(cases):
+                values, _ = run_fixed_scalar(h, depth)
+                check(values == [int(v) for v in diagonal[index]], f"case {index} at N = {depth}")
 
     @step("headroom")
     def _():
