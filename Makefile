@@ -21,11 +21,12 @@ RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/base
 PLACED_DEF := $(RESULTS)/3_place.odb.def
 PLACED_NETLIST := $(RESULTS)/3_place.odb.v
 EQUIV_DIR := build/eqcheck
+FLOORPLAN_CHECK := flow/check_floorplan.tcl
 
 include tools/tools.mk
 
 .PHONY: all check sim synth floorplan place cts route finish placed-def placed-netlist \
-  signoff-bench signoff-early eqcheck signoff clean
+  signoff-bench signoff-early floorplan-check eqcheck signoff clean
 
 all: finish
 
@@ -69,6 +70,10 @@ placed-netlist: place
 # Checks on the layout
 signoff-early: placed-def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+floorplan-check: placed-def
+	test -x $(FLOORPLAN_CHECK)
+	$(FLOORPLAN_CHECK) $(PLACED_DEF) $(FLOW_CONFIG)
 
 # Prove the last netlist of the layout, else the synthesized one
 eqcheck: $(SYNTH_NETLIST)
