@@ -37,8 +37,9 @@ module sram_256x64 (
   );
 
   // Capture read data
-  // The macro output is unknown in every cycle after an edge without ce_in, so rdata loads only in the
-  // cycle after a read and holds its word otherwise.
+  // A read sampled here at edge N is done by the macro at N+1 and reaches rdata at N+2. The macro output
+  // is unknown after every edge without ce_in, so rdata loads only after a read and holds its word
+  // otherwise.
   always_ff @(posedge clk) begin
     read_done <= macro_ce & ~macro_we;
     if (read_done) begin
