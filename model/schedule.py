@@ -620,6 +620,15 @@ def emit_table(name, width, rows):
     return lines
 
 
+def emit_rows(name, width, rows, size):
+    lines = ["  localparam logic [0:ROTATORS-1][0:%s-1][%d:0] %s = '{" % (size, width - 1, name)]
+    for r, row in enumerate(rows):
+        end = ',' if r + 1 < len(rows) else ''
+        lines.append("    '{%s}%s" % (', '.join(str(v) for v in row), end))
+    lines.append('  };')
+    return lines
+
+
 def emit_list(name, width, values, size):
     return ["  localparam logic [0:%s-1][%d:0] %s = '{%s};" % (size, width - 1, name, ', '.join(str(v) for v in values))]
 
@@ -668,6 +677,21 @@ def emit_package(sched, command):
             leader[rotator][slot] = leader_rotator
             delta[rotator][slot] = time - leader_time
 
+    # Distinct leader taps that each rotator follows
+    follow_sources = [[] for _ in range(rotators)]
+    follow_index = [[0] * ii for _ in range(rotators)]
+    for r in range(rotators):
+        for slot in range(ii):
+            if mode[r][slot] == 2:
+                key = (leader[r][slot], delta[r][slot])
+                if key not in follow_sources[r]:
+                    follow_sources[r].append(key)
+                follow_index[r][slot] = follow_sources[r].index(key)
+    follow_taps = max(1, max(len(sources) for sources in follow_sources))
+    follow_count = [len(sources) for sources in follow_sources]
+    follow_leader = [[key[0] for key in sources] + [0] * (follow_taps - len(sources)) for sources in follow_sources]
+    follow_delta = [[key[1] for key in sources] + [0] * (follow_taps - len(sources)) for sources in follow_sources]
+
     chain_x = [depths[0] for depths in sched.chain_depth]
     chain_y = [depths[1] for depths in sched.chain_depth]
     store_rotator = [store['rotator'] for store in sched.stores] or [0]
@@ -714,8 +738,12 @@ def emit_package(sched, command):
     lines += emit_table('Y_SOURCE', 16, y_source)
     lines += emit_table('X_NEGATE', 1, x_negate)
     lines += emit_table('Y_NEGATE', 1, y_negate)
-    lines += emit_table('LEADER', 8, leader)
-    lines += emit_table('DELTA', 8, delta)
+    lines += emit_table('FOLLOW_INDEX', 8, follow_index)
+    lines += ['', '  // Leader taps per rotator']
+    lines += ['  localparam int FOLLOW_TAPS = %d;' % follow_taps]
+    lines += emit_list('FOLLOW_COUNT', 8, follow_count, 'ROTATORS')
+    lines += emit_rows('FOLLOW_LEADER', 8, follow_leader, 'FOLLOW_TAPS')
+    lines += emit_rows('FOLLOW_DELTA', 8, follow_delta, 'FOLLOW_TAPS')
     lines += ['', '  // Chains and decision lines']
     lines += emit_list('CHAIN_X_DEPTH', 8, chain_x, 'ROTATORS')
     lines += emit_list('CHAIN_Y_DEPTH', 8, chain_y, 'ROTATORS')

@@ -69,6 +69,7 @@ module rotation_array
   // Operand sources
   logic signed [17:0] source_value [SOURCES];
   logic [N:0]         decision_tap [ROTATORS][DECISION_TAPS];
+  logic [ROTATORS-1:0] select_sign;
 
   assign source_value[0] = '0;
 
@@ -87,8 +88,8 @@ module rotation_array
     logic signed [17:0] chosen_y;
     logic signed [17:0] select_x;
     logic signed [17:0] select_y;
-    logic [N:0]         vectoring;
-    logic [N:0]         follow;
+    logic [N:1]         follow;
+    logic               select_quadrant;
     logic [N:0]         decision;
     logic signed [17:0] result_x;
     logic signed [17:0] result_y;
@@ -100,61 +101,115 @@ module rotation_array
       .gated_clk   (rotator_clk)
     );
 
+    // Keep a copy of the slot ring next to each rotator to limit its fan-out
+    logic [II-1:0] local_slot;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        local_slot <= II'(1);
+      end else begin
+        local_slot <= {local_slot[II-2:0], local_slot[II-1]};
+      end
+    end
+
     // Pick operands by slot
     for (genvar s = 0; s < II; s++) begin : g_slot
       assign candidate_x[s] = source_value[X_SOURCE[r][s]];
       assign candidate_y[s] = source_value[Y_SOURCE[r][s]];
-      assign negate_x_slot[s] = slot[s] & X_NEGATE[r][s];
-      assign negate_y_slot[s] = slot[s] & Y_NEGATE[r][s];
+      assign negate_x_slot[s] = local_slot[s] & X_NEGATE[r][s];
+      assign negate_y_slot[s] = local_slot[s] & Y_NEGATE[r][s];
     end
 
     always_comb begin
       chosen_x = '0;
       chosen_y = '0;
       for (int s = 0; s < II; s++) begin
-        chosen_x = chosen_x | (slot[s] ? candidate_x[s] : 18'sd0);
-        chosen_y = chosen_y | (slot[s] ? candidate_y[s] : 18'sd0);
+        chosen_x = chosen_x | (local_slot[s] ? candidate_x[s] : 18'sd0);
+        chosen_y = chosen_y | (local_slot[s] ? candidate_y[s] : 18'sd0);
       end
     end
 
     assign select_x = (|negate_x_slot) ? -chosen_x : chosen_x;
     assign select_y = (|negate_y_slot) ? -chosen_y : chosen_y;
+    assign select_sign[r] = select_x[17];
 
-    // Mode and leader decisions per stage
-    for (genvar k = 0; k <= N; k++) begin : g_control
-      logic [II-1:0] vector_slot;
-      logic [II-1:0] follow_slot;
+    // Mode of the operation that issues now
+    logic [II-1:0] vector_slot;
+
+    for (genvar s = 0; s < II; s++) begin : g_mode
+      assign vector_slot[s] = local_slot[s] & (MODE[r][s] == MODE_VECTOR);
+    end
+
+    // Take the leader's quadrant one cycle early, from its operand select, so that it leaves a register
+    logic [FOLLOW_TAPS-1:0] quadrant_tap;
+
+    for (genvar j = 0; j < FOLLOW_TAPS; j++) begin : g_quadrant
+      logic [II-1:0] tap_slot;
 
       for (genvar s = 0; s < II; s++) begin : g_slot
-        localparam int AGE = (s + k + 1) % II;
+        assign tap_slot[s] = local_slot[s] & (MODE[r][s] == MODE_ROTATE) & (FOLLOW_INDEX[r][s] == j);
+      end
 
-        if (MODE[r][s] == MODE_VECTOR) begin : g_vector
-          assign vector_slot[s] = slot[AGE];
-          assign follow_slot[s] = 1'b0;
-        end else if (MODE[r][s] == MODE_ROTATE) begin : g_rotate
-          assign vector_slot[s] = 1'b0;
-          assign follow_slot[s] = slot[AGE] & decision_tap[LEADER[r][s]][DELTA[r][s]][k];
-        end else begin : g_idle
-          assign vector_slot[s] = 1'b0;
-          assign follow_slot[s] = 1'b0;
+      if (j >= FOLLOW_COUNT[r]) begin : g_unused
+        assign quadrant_tap[j] = 1'b0;
+      end else if (FOLLOW_DELTA[r][j] == 0) begin : g_lockstep
+        assign quadrant_tap[j] = (|tap_slot) & select_sign[FOLLOW_LEADER[r][j]];
+      end else begin : g_delayed
+        assign quadrant_tap[j] = (|tap_slot) & decision_tap[FOLLOW_LEADER[r][j]][FOLLOW_DELTA[r][j]-1][0];
+      end
+    end
+
+    assign select_quadrant = |quadrant_tap;
+
+    // Carry each operation's leader tap number along the pipeline, so that stage selects leave registers
+    localparam int CODE_BITS = $clog2(FOLLOW_TAPS + 1);
+
+    logic [CODE_BITS-1:0] issue_code;
+    logic [CODE_BITS-1:0] follow_code [N+2];
+
+    always_comb begin
+      issue_code = '0;
+      for (int s = 0; s < II; s++) begin
+        issue_code = issue_code | (local_slot[s] ? CODE_BITS'(FOLLOW_INDEX[r][s]) : '0);
+      end
+    end
+
+    assign follow_code[0] = issue_code;
+
+    for (genvar m = 1; m <= N + 1; m++) begin : g_code
+      always_ff @(posedge rotator_clk) begin
+        follow_code[m] <= follow_code[m-1];
+      end
+    end
+
+    // Leader decisions per micro-rotation
+    for (genvar k = 1; k <= N; k++) begin : g_follow
+      logic [FOLLOW_TAPS-1:0] follow_tap;
+
+      for (genvar j = 0; j < FOLLOW_TAPS; j++) begin : g_tap
+        if (j < FOLLOW_COUNT[r]) begin : g_used
+          assign follow_tap[j] = (follow_code[k+1] == CODE_BITS'(j))
+              & decision_tap[FOLLOW_LEADER[r][j]][FOLLOW_DELTA[r][j]][k];
+        end else begin : g_unused
+          assign follow_tap[j] = 1'b0;
         end
       end
 
-      assign vectoring[k] = |vector_slot;
-      assign follow[k] = |follow_slot;
+      assign follow[k] = |follow_tap;
     end
 
     rotator #(
       .STAGES (N)
     ) u_rotator (
-      .clk       (rotator_clk),
-      .select_x  (select_x),
-      .select_y  (select_y),
-      .vectoring (vectoring),
-      .follow    (follow),
-      .decision  (decision),
-      .result_x  (result_x),
-      .result_y  (result_y)
+      .clk              (rotator_clk),
+      .select_x         (select_x),
+      .select_y         (select_y),
+      .select_vectoring (|vector_slot),
+      .select_quadrant  (select_quadrant),
+      .follow           (follow),
+      .decision         (decision),
+      .result_x         (result_x),
+      .result_y         (result_y)
     );
 
     // Result chains

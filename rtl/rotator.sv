@@ -5,46 +5,51 @@ module rotator #(
   input  logic               clk,
   input  logic signed [17:0] select_x,
   input  logic signed [17:0] select_y,
-  input  logic [STAGES:0]    vectoring,
-  input  logic [STAGES:0]    follow,
+  input  logic               select_vectoring,
+  input  logic               select_quadrant,
+  input  logic [STAGES:1]    follow,
   output logic [STAGES:0]    decision,
   output logic signed [17:0] result_x,
   output logic signed [17:0] result_y
 );
 
-  localparam logic signed [33:0] INVERSE_GAIN = 34'sd19898;
-
   logic signed [17:0] operand_x;
   logic signed [17:0] operand_y;
+  logic [STAGES:0]    vectoring;
+  logic               leader_quadrant;
   logic signed [17:0] stage_x [STAGES+1];
   logic signed [17:0] stage_y [STAGES+1];
 
-  // Register operands
+  // Register operands and carry the mode along the pipeline
   always_ff @(posedge clk) begin
     operand_x <= select_x;
     operand_y <= select_y;
+    vectoring <= {vectoring[STAGES-1:0], select_vectoring};
+    leader_quadrant <= select_quadrant;
   end
 
   // Apply quadrant and gain
-  logic               quadrant;
-  logic signed [18:0] wide_x;
-  logic signed [18:0] wide_y;
-  logic signed [18:0] folded_x;
-  logic signed [18:0] folded_y;
-  logic signed [33:0] product_x;
-  logic signed [33:0] product_y;
+  logic        quadrant;
+  logic [32:0] gain_x;
+  logic [32:0] gain_y;
 
-  assign quadrant = vectoring[0] ? operand_x[17] : follow[0];
-  assign wide_x = {operand_x[17], operand_x};
-  assign wide_y = {operand_y[17], operand_y};
-  assign folded_x = quadrant ? -wide_x : wide_x;
-  assign folded_y = quadrant ? -wide_y : wide_y;
-  assign product_x = folded_x * INVERSE_GAIN;
-  assign product_y = folded_y * INVERSE_GAIN;
+  assign quadrant = vectoring[0] ? operand_x[17] : leader_quadrant;
+
+  rotator_gain u_gain_x (
+    .value    (operand_x),
+    .negate   (quadrant),
+    .scaled   (gain_x)
+  );
+
+  rotator_gain u_gain_y (
+    .value    (operand_y),
+    .negate   (quadrant),
+    .scaled   (gain_y)
+  );
 
   always_ff @(posedge clk) begin
-    stage_x[0] <= product_x[32:15];
-    stage_y[0] <= product_y[32:15];
+    stage_x[0] <= gain_x[32:15];
+    stage_y[0] <= gain_y[32:15];
   end
 
   // Micro-rotations
@@ -57,9 +62,30 @@ module rotator #(
     assign shifted_y = stage_y[i] >>> i;
     assign direction = vectoring[i+1] ? ~stage_y[i][17] : follow[i+1];
 
+    logic [17:0] next_x;
+    logic [17:0] next_y;
+
+    rotator_adder #(
+      .WIDTH (18)
+    ) u_adder_x (
+      .a        (stage_x[i]),
+      .b        (shifted_y ^ {18{~direction}}),
+      .carry_in (~direction),
+      .sum      (next_x)
+    );
+
+    rotator_adder #(
+      .WIDTH (18)
+    ) u_adder_y (
+      .a        (stage_y[i]),
+      .b        (shifted_x ^ {18{direction}}),
+      .carry_in (direction),
+      .sum      (next_y)
+    );
+
     always_ff @(posedge clk) begin
-      stage_x[i+1] <= direction ? stage_x[i] + shifted_y : stage_x[i] - shifted_y;
-      stage_y[i+1] <= direction ? stage_y[i] - shifted_x : stage_y[i] + shifted_x;
+      stage_x[i+1] <= next_x;
+      stage_y[i+1] <= next_y;
     end
 
     assign decision[i+1] = ~stage_y[i][17];
