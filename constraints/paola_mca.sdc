@@ -121,8 +121,17 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # The first stage of each synchronizer takes a signal from the other clock domain.
-set synchronizer_inputs [get_pins -hierarchical *u_*sync*.stage1*/D]
+set synchronizer_inputs [get_pins -hierarchical {*u_regs.u_core.u_sync.stage1*/D *u_regs.u_port.u_sync.stage1*/D}]
 # Bound the synchronizer inputs
 set_max_delay $crossing_bound -ignore_clock_latency -to $synchronizer_inputs
 # No hold check on the synchronizer inputs
 set_false_path -hold -to $synchronizer_inputs
+
+# The shadow settings, the read index and the read holding register are each held still
+# while a synchronized request or acknowledge tells the other domain to take them.
+set qualified_sources [get_pins -hierarchical {*u_regs.u_port.shadow*/CLK *u_regs.u_port.read_index*/CLK
+  *u_regs.u_core.read_hold*/CLK}]
+# Bound the qualified data
+set_max_delay $crossing_bound -ignore_clock_latency -from $qualified_sources
+# No hold check on the qualified data
+set_false_path -hold -from $qualified_sources
