@@ -34,11 +34,21 @@ All arithmetic is exact in 18 bits for every input that the number formats allow
 pipeline stage, so an operation takes ``L = N + 2`` cycles from operand selection to result. ``N`` is
 chosen by the model (see Accuracy).
 
+Column ordering
+---------------
+
+Before sweep 1 the columns of the input matrix are put in order of their L1 norm, largest first. The
+norm of column ``c`` is the sum over its four elements of ``|I| + |Q|`` of the 16-bit input parts (so
+``|-32768| = 32768``), and columns of equal norm keep their original order. Reordering columns leaves the
+singular values unchanged. Without it, a matrix whose strong column comes late (for example
+diag(0.1, 0.8, 0.5, 0.3) of full scale) starts the sweeps near an unstable fixed point, and four fixed-point
+sweeps return values that are off by up to 43% of sigma1.
+
 The four sweeps
 ---------------
 
 A sweep triangularizes a 4x4 complex matrix ``A`` (rows and columns 0 to 3). Each element is tracked as
-structurally zero, real or complex. Sweep 1 starts from the input matrix, all complex. Sweep ``s+1``
+structurally zero, real or complex. Sweep 1 starts from the column-ordered input matrix, all complex. Sweep ``s+1``
 starts from ``A[i][k] = conj(R[k][i])`` for ``i >= k`` and zero above the diagonal, where ``R`` is the
 upper triangle that sweep ``s`` left, with the status of each element carried over (conjugation negates
 the imaginary part and keeps the status).
@@ -55,7 +65,8 @@ Givens step. For each row ``i = j+1 .. 3`` in order, if ``A[i][j]`` is not zero:
 ``k = j+1 .. 3`` in order, one rotation operation on ``(Re A[j][k], Re A[i][k])`` if either is not zero,
 then one on ``(Im A[j][k], Im A[i][k])`` if either element is complex, each following the vectoring
 operation, with the results written back as ``x`` to row ``j`` and ``y`` to row ``i``. After it ``A[j][k]``
-and ``A[i][k]`` are complex if the second operation ran, else real.
+and ``A[i][k]`` are complex if the second operation ran, real if only the first ran, and stay zero if
+neither ran.
 
 After sweep 4 the four values ``A[j][j]``, ``j = 0 .. 3``, are the unsorted singular values. They come from
 the x results of the last vectoring operation on each diagonal element.
@@ -84,6 +95,25 @@ Internal interfaces
    * - ``mat_data``
      - 512
      - element ``q = 4*row + column`` in bits ``32q+31 : 32q``, I in the upper half
+
+.. list-table:: Corner-turn buffer and report unit
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``res_space``
+     - 1
+     - from the report unit: one more tone may be issued; it reflects every ``mat_valid`` by the next cycle
+   * - ``desc_space``
+     - 1
+     - from the report unit: one more segment may start
+   * - ``mat_first``, ``mat_last``
+     - 1 each
+     - with ``mat_valid``: first and last tone of its segment
+   * - ``seg_desc``
+     - 41
+     - with ``mat_first``: ``{tone_count[8:0], subband_log2[3:0], rank_threshold[13:0], noise_log2[13:0]}``
 
 .. list-table:: Rotation array to report unit
    :header-rows: 1

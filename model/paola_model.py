@@ -223,8 +223,27 @@ def sweep_operations(values, depth, zero, select, magnitude):
     return [values[reference] for reference in RESULTS], peak
 
 
-def run_fixed(elements, depth):
+# Column ordering by L1 norm, largest first; equal norms keep their order
+def column_order(elements):
     elements = np.asarray(elements, dtype=np.int64)
+    norms = np.abs(elements).sum(axis=(1, 3))
+    return np.argsort(-norms, axis=1, kind="stable")
+
+
+def order_columns(elements):
+    elements = np.asarray(elements)
+    order = column_order(elements)
+    return np.take_along_axis(elements, order[:, None, :, None], axis=2)
+
+
+def order_columns_scalar(h):
+    norms = [sum(abs(int(h[row][col][part])) for row in range(4) for part in (0, 1)) for col in range(4)]
+    order = sorted(range(4), key=lambda col: -norms[col])
+    return [[h[row][col] for col in order] for row in range(4)]
+
+
+def run_fixed(elements, depth):
+    elements = order_columns(np.asarray(elements, dtype=np.int64))
     scaled = elements >> 1
     values = {}
     for q in range(16):
@@ -237,6 +256,7 @@ def run_fixed(elements, depth):
 
 # Python integers are far faster than numpy for one matrix
 def run_fixed_scalar(h, depth):
+    h = order_columns_scalar(h)
     values = {}
     for q in range(16):
         for part in (0, 1):
@@ -254,7 +274,7 @@ def fixed_outputs(elements, depth):
 
 # Floating-point four sweeps with exact rotations
 def run_float(elements):
-    elements = np.asarray(elements, dtype=np.float64) / 4.0
+    elements = order_columns(np.asarray(elements, dtype=np.int64)).astype(np.float64) / 4.0
     count = elements.shape[0]
     values = {}
     for q in range(16):
@@ -284,7 +304,7 @@ def run_float(elements):
 
 # Same sweeps on complex matrices, without structural zeros
 def run_complex(elements):
-    elements = np.asarray(elements, dtype=np.float64) / 4.0
+    elements = order_columns(np.asarray(elements, dtype=np.int64)).astype(np.float64) / 4.0
     matrix = elements[..., 0] + 1j * elements[..., 1]
     for sweep in range(1, 5):
         if sweep > 1:
@@ -625,19 +645,22 @@ def accuracy(count=10000, depths=range(6, 15)):
         fixed = sigmas_fixed(h)
         floating = sigmas_float4(h)
         error = max(abs(a - b) for a, b in zip(fixed, floating)) / floating[0]
-        if (label, h) not in permuted_diagonals():
-            worst = max(worst, error)
+        worst = max(worst, error)
         print(f"  {label}")
         print(f"    fixed  {fixed}  (unsorted {[int(v) for v in fixed_outputs(matrix_array(h), N_DEFAULT)[1][0]]})")
         print(f"    float4 {[round(v, 1) for v in floating]}  largest difference {100 * error:.2f}% of s1")
         print(f"    exact  {[round(v, 1) for v in sigmas_exact(h)]}")
-    records = [segment_records([sigmas_fixed(h)], 2, 0x800, 0x600, 0) for _, h in permuted_diagonals()]
+    diagonal_error = 0.0
+    for _, h in permuted_diagonals():
+        exact = sigmas_exact(h)
+        diagonal_error = max(diagonal_error, max(abs(f - e) for f, e in zip(sigmas_fixed(h), exact)) / exact[0])
 
     # Verdict
     results = [(f"least N that meets the target is N_DEFAULT ({chosen} against {N_DEFAULT})", chosen == N_DEFAULT),
                (f"no value beyond {PEAK_LIMIT} (largest {largest})", largest <= PEAK_LIMIT),
                (f"directed cases within 1% of s1 of float four sweeps (worst {100 * worst:.2f}%)", worst <= 0.01),
-               ("permuted diagonal matrices give equal records", records[0] == records[1])]
+               (f"permuted diagonal matrices within 1% of s1 of the exact values ({100 * diagonal_error:.2f}%)",
+                diagonal_error <= 0.01)]
     print()
     for text, passed in results:
         print(f"{'PASS' if passed else 'FAIL'}  {text}")
