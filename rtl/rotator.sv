@@ -16,7 +16,8 @@ module rotator #(
   logic signed [17:0] operand_x;
   logic signed [17:0] operand_y;
   logic [STAGES:0]    vectoring;
-  logic               leader_quadrant;
+  logic               quadrant_x;
+  logic               quadrant_y;
   logic signed [17:0] stage_x [STAGES+1];
   logic signed [17:0] stage_y [STAGES+1];
 
@@ -25,25 +26,27 @@ module rotator #(
     operand_x <= select_x;
     operand_y <= select_y;
     vectoring <= {vectoring[STAGES-1:0], select_vectoring};
-    leader_quadrant <= select_quadrant;
+  end
+
+  // Decide the quadrant in the operand stage, once for each half, because it fans out to 100 gates
+  always_ff @(posedge clk) begin
+    quadrant_x <= select_vectoring ? select_x[17] : select_quadrant;
+    quadrant_y <= select_vectoring ? select_x[17] : select_quadrant;
   end
 
   // Apply quadrant and gain
-  logic        quadrant;
   logic [32:0] gain_x;
   logic [32:0] gain_y;
 
-  assign quadrant = vectoring[0] ? operand_x[17] : leader_quadrant;
-
   rotator_gain u_gain_x (
     .value    (operand_x),
-    .negate   (quadrant),
+    .negate   (quadrant_x),
     .scaled   (gain_x)
   );
 
   rotator_gain u_gain_y (
     .value    (operand_y),
-    .negate   (quadrant),
+    .negate   (quadrant_y),
     .scaled   (gain_y)
   );
 

@@ -6,12 +6,16 @@ module rotator_gain (
 );
 
   // Build the six signed-digit terms of 19898 = 2^14 + 2^12 - 2^9 - 2^6 - 2^3 + 2^1
+  // Take the value as offset binary, so the upper bits are constants instead of copies of the sign,
+  // and add the offsets back as one constant.
+  localparam logic [32:0] OFFSET = 33'h1648C0003;
+
   logic [32:0] wide;
   logic [32:0] term [6];
 
-  assign wide = 33'(value);
+  assign wide = {15'd0, ~value[17], value[16:0]};
   assign term[0] = wide << 14;
-  assign term[1] = (wide << 12) | 33'd3;
+  assign term[1] = wide << 12;
   assign term[2] = wide << 1;
   assign term[3] = ~(wide << 9);
   assign term[4] = ~(wide << 6);
@@ -38,13 +42,20 @@ module rotator_gain (
   assign sum_d = sum_c ^ carry_c ^ carry_b;
   assign carry_d = ((sum_c & carry_c) | (sum_c & carry_b) | (carry_c & carry_b)) << 1;
 
+  // Add the offset constant
+  logic [32:0] sum_o;
+  logic [32:0] carry_o;
+
+  assign sum_o = sum_d ^ carry_d ^ OFFSET;
+  assign carry_o = ((sum_d & carry_d) | (OFFSET & (sum_d | carry_d))) << 1;
+
   // Negate late as ~(P - 1), because the quadrant of a follower arrives from its leader
   logic [32:0] sum_e;
   logic [32:0] carry_e;
   logic [32:0] total;
 
-  assign sum_e = sum_d ^ carry_d ^ {33{negate}};
-  assign carry_e = ((sum_d & carry_d) | ({33{negate}} & (sum_d | carry_d))) << 1;
+  assign sum_e = sum_o ^ carry_o ^ {33{negate}};
+  assign carry_e = ((sum_o & carry_o) | ({33{negate}} & (sum_o | carry_o))) << 1;
 
   rotator_adder #(
     .WIDTH (33)
