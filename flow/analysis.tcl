@@ -1,0 +1,13 @@
+# Timing analysis settings
+
+# Load the platform's wire values
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Give the power layers a resistance
+# The platform leaves M8 and M9 without one, which stops the power grid reports.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Apply on-chip variation
+set_timing_derate -late 1.05
+set_timing_derate -early 0.95

@@ -1,0 +1,48 @@
+# Paola-MCA layout settings
+
+export DESIGN_NAME       = paola_mca
+export PLATFORM          = asap7
+export LAYOUT_DIR       := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export SDC_FILE         ?= $(abspath $(LAYOUT_DIR)/../constraints/paola_mca.sdc)
+
+# Libraries and corners
+export ASAP7_USE_VT      = LVT RVT SLVT
+export CORNER            = WC
+export CORNERS           = slow fast
+export ADDITIONAL_LEFS   = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS   = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(LAYOUT_DIR)/analysis.tcl
+
+# Floorplan
+# The outline gives 62% with a 4:1 die by the rule of size_outline.tcl. These figures assume 13,500 um2 of
+# cells and are derived again from the first full netlist, then frozen.
+export DIE_AREA          = 0 0 424.44 106.11
+export CORE_AREA         = 2.16 2.16 422.28 103.95
+export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/scan_replace.tcl
+export IO_CONSTRAINTS    = $(LAYOUT_DIR)/pins.tcl
+export IO_PLACER_H       = M4 M6
+export IO_PLACER_V       = M5
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.944
+export MACRO_ROWS_HALO_Y = 2.16
+
+# Power grid
+export PDN_TCL           = $(LAYOUT_DIR)/pdn.tcl
+export POST_PDN_TCL      = $(LAYOUT_DIR)/floorplan_def.tcl
+
+# Placement
+export PLACE_DENSITY     = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/scan_enable_release.tcl
+export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/place_repair.tcl
+export SCAN_CHAINS       = 16
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

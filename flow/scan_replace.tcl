@@ -1,0 +1,93 @@
+# Scan flop replacement
+
+source [file join [file dirname [info script]] scan_nets.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Find the scan enable net
+set scan_enable [$block findBTerm scan_en]
+if {$scan_enable eq "NULL"} {
+  error "The netlist has no scan_en port."
+}
+set scan_enable_net [$scan_enable getNet]
+
+# Find the reset synchronizer flops
+# Their first stage takes a reset pin and their second stage the first, and both stay plain flops.
+set sources {}
+foreach inst [$block getInsts] {
+  if {[scan_is_flop [[$inst getMaster] getName]]} {
+    dict set sources $inst [scan_source [[$inst findITerm D] getNet]]
+  }
+}
+set keep {}
+dict for {inst source} $sources {
+  lassign $source kind object
+  if {$kind eq "port" && [regexp {rst_n$} $object]} {
+    dict set keep [$inst getName] 1
+  }
+}
+dict for {inst source} $sources {
+  lassign $source kind object
+  if {$kind eq "cell" && [dict exists $keep [$object getName]]} {
+    dict set keep [$inst getName] 1
+  }
+}
+puts "Reset synchronizer flops kept: [dict size $keep]"
+foreach name [lsort [dict keys $keep]] {
+  puts "  $name"
+}
+if {[dict size $keep] != 4} {
+  error "Expected two reset synchronizers of two flops each."
+}
+
+# Replace every other flop with its scan twin
+# The scan flops have QN only, so a flop with Q gets an inverter behind it.
+set replaced {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFF([HL])Q(N?)x(\d+)_ASAP7_75t_(\w+)$} $master_name -> edge inverted drive flavor]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[dict exists $keep $name]} {
+    continue
+  }
+  set scan_master [$db findMaster "SDF${edge}x${drive}_ASAP7_75t_${flavor}"]
+  if {$scan_master eq "NULL"} {
+    error "No scan twin for $master_name ($name)."
+  }
+  set data_net [[$inst findITerm D] getNet]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set output_net [[scan_output_term $inst] getNet]
+  set module [$inst getModule]
+
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block $scan_master $name]
+  if {$module ne "NULL" && $module ne [$block getTopModule]} {
+    $module addInst $scan_inst
+  }
+  [$scan_inst findITerm D] connect $data_net
+  [$scan_inst findITerm CLK] connect $clock_net
+  [$scan_inst findITerm SE] connect $scan_enable_net
+  if {$inverted eq "N"} {
+    if {$output_net ne "NULL"} {
+      [$scan_inst findITerm QN] connect $output_net
+    }
+  } else {
+    set inverted_net [odb::dbNet_create $block "${name}_qn"]
+    [$scan_inst findITerm QN] connect $inverted_net
+    set inverter [odb::dbInst_create $block [$db findMaster "INVx2_ASAP7_75t_${flavor}"] "${name}_q"]
+    [$inverter findITerm A] connect $inverted_net
+    [$inverter findITerm Y] connect $output_net
+  }
+  dict incr replaced "$master_name -> [$scan_master getName]"
+}
+
+# Report the replacement
+set total 0
+foreach {pair count} $replaced {
+  puts "Replaced $pair: $count"
+  incr total $count
+}
+puts "Scan flops: $total"
