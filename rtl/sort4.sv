@@ -9,54 +9,54 @@ module sort4 (
 );
 
   logic [15:0] value [4];
-  logic [15:0] high_a;
-  logic [15:0] low_a;
-  logic [15:0] high_b;
-  logic [15:0] low_b;
-  logic        stage_valid;
+  logic        value_valid;
 
-  // Drop the guard bit and the fraction bit of each 18-bit value
-  always_comb begin
+  // Capture the values without the guard bit and the fraction bit
+  always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      value[j] = in_sigma[18*j+1 +: 16];
+      value[j] <= in_sigma[18*j+1 +: 16];
     end
-  end
-
-  // Order each pair
-  always_ff @(posedge clk) begin
-    high_a <= (value[0] >= value[1]) ? value[0] : value[1];
-    low_a  <= (value[0] >= value[1]) ? value[1] : value[0];
-    high_b <= (value[2] >= value[3]) ? value[2] : value[3];
-    low_b  <= (value[2] >= value[3]) ? value[3] : value[2];
-  end
-
-  // Merge the pairs
-  logic [15:0] top;
-  logic [15:0] bottom;
-  logic [15:0] middle_a;
-  logic [15:0] middle_b;
-
-  always_comb begin
-    top      = (high_a >= high_b) ? high_a : high_b;
-    middle_a = (high_a >= high_b) ? high_b : high_a;
-    middle_b = (low_a >= low_b) ? low_a : low_b;
-    bottom   = (low_a >= low_b) ? low_b : low_a;
-  end
-
-  always_ff @(posedge clk) begin
-    out_sorted[63:48] <= top;
-    out_sorted[47:32] <= (middle_a >= middle_b) ? middle_a : middle_b;
-    out_sorted[31:16] <= (middle_a >= middle_b) ? middle_b : middle_a;
-    out_sorted[15:0]  <= bottom;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage_valid <= 1'b0;
+      value_valid <= 1'b0;
       out_valid   <= 1'b0;
     end else begin
-      stage_valid <= in_valid;
-      out_valid   <= stage_valid;
+      value_valid <= in_valid;
+      out_valid   <= value_valid;
+    end
+  end
+
+  // Rank every value against the other three
+  // All six comparisons run side by side, and equal values rank by index, so every rank is taken once.
+  logic [1:0] rank [4];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      rank[i] = '0;
+      for (int j = 0; j < 4; j++) begin
+        if (j < i && value[j] >= value[i]) begin
+          rank[i] = rank[i] + 2'd1;
+        end
+        if (j > i && value[j] > value[i]) begin
+          rank[i] = rank[i] + 2'd1;
+        end
+      end
+    end
+  end
+
+  // Place each value at its rank
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      logic [15:0] placed;
+      placed = '0;
+      for (int i = 0; i < 4; i++) begin
+        if (rank[i] == 2'(p)) begin
+          placed = placed | value[i];
+        end
+      end
+      out_sorted[16*(3-p) +: 16] <= placed;
     end
   end
 

@@ -129,6 +129,7 @@ module subband_average (
   logic [23:0]               head_sum;
 
   assign issue     = advance & (close_write != close_read);
+
   assign close_pop = issue & (field == 3'(FIELDS - 1));
 
   always_comb begin
@@ -170,16 +171,13 @@ module subband_average (
   logic                      partial_valid;
   logic [2:0]                partial_field;
   report_pkg::subband_info_t partial_info;
-  logic [30:0]               partial0;
-  logic [29:0]               partial1;
-  logic [29:0]               partial2;
-  logic [29:0]               partial3;
+  logic [28:0]               partial [5];
 
   logic                      pair_valid;
   logic [2:0]                pair_field;
   report_pkg::subband_info_t pair_info;
-  logic [36:0]               pair0;
-  logic [35:0]               pair1;
+  logic [38:0]               pair_low;
+  logic [33:0]               pair_high;
 
   logic                      result_valid;
   logic [2:0]                result_field;
@@ -187,7 +185,7 @@ module subband_average (
   logic [15:0]               result;
   logic [48:0]               product;
 
-  assign product = {12'd0, pair0} + ({13'd0, pair1} << 13);
+  assign product = {10'd0, pair_low} + ({15'd0, pair_high} << 15);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -205,17 +203,16 @@ module subband_average (
     if (advance) begin
       partial_field <= op_field;
       partial_info  <= op_info;
-      partial0      <= op_sum * op_recip[6:0];
-      partial1      <= op_sum * op_recip[12:7];
-      partial2      <= op_sum * op_recip[18:13];
-      partial3      <= op_sum * op_recip[24:19];
-      pair_field    <= partial_field;
-      pair_info     <= partial_info;
-      pair0         <= {6'd0, partial0} + ({7'd0, partial1} << 7);
-      pair1         <= {6'd0, partial2} + ({6'd0, partial3} << 6);
-      result_field  <= pair_field;
-      result_info   <= pair_info;
-      result        <= product[39:24];
+      for (int c = 0; c < 5; c++) begin
+        partial[c] <= op_sum * op_recip[5*c +: 5];
+      end
+      pair_field   <= partial_field;
+      pair_info    <= partial_info;
+      pair_low     <= {10'd0, partial[0]} + ({10'd0, partial[1]} << 5) + ({10'd0, partial[2]} << 10);
+      pair_high    <= {5'd0, partial[3]} + ({5'd0, partial[4]} << 5);
+      result_field <= pair_field;
+      result_info  <= pair_info;
+      result       <= product[39:24];
     end
   end
 
