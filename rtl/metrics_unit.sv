@@ -94,7 +94,7 @@ module metrics_unit (
     for (int i = 0; i < 4; i++) begin
       logic signed [15:0] l;
       logic signed [15:0] shifted;
-      l            = $signed({3'b000, lg[i], 1'b0}) - $signed({2'b00, noise_log2[2]});
+      l            = signed'({3'b000, lg[i], 1'b0}) - signed'({2'b00, noise_log2[2]});
       shifted      = l + 16'sd2048;
       rank_bit[i]  <= {1'b0, lg[i], 1'b0} >= rank_threshold[2];
       below[i]     <= l < -16'sd2048;

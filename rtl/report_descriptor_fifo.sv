@@ -1,6 +1,6 @@
 // Segment descriptor queue
 module report_descriptor_fifo #(
-  parameter int DEPTH = 32
+  parameter int PW = 5
 ) (
   input  logic                           clk,
   input  logic                           rst,
@@ -14,7 +14,7 @@ module report_descriptor_fifo #(
   input  logic                           retire
 );
 
-  localparam int PW = $clog2(DEPTH);
+  localparam int DEPTH = 1 << PW;
 
   logic [PW:0] write_pointer;
   logic [PW:0] read_pointer;

@@ -1,6 +1,6 @@
 // Tone queue between the store and the metrics
 module report_tone_fifo #(
-  parameter int DEPTH = 4
+  parameter int PW = 2
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -15,7 +15,7 @@ module report_tone_fifo #(
   input  logic                  pop
 );
 
-  localparam int PW = $clog2(DEPTH);
+  localparam int DEPTH = 1 << PW;
 
   logic [PW:0] tag_pointer;
   logic [PW:0] data_pointer;
