@@ -1,7 +1,73 @@
 Paola-MCA specification
 =======================
 
-.. This file is being written. The sections below fix the arithmetic and the internal interfaces.
+Paola-MCA finds the four singular values of each tone's 4x4 complex channel matrix and reports, for every
+subband of a segment, their averages together with the rank, the condition number and the capacity. It is
+one flat block in ASAP7, clocked at 709 ps (1.41 GHz) in the SS corner at 0.63 V and 100 C, with hold also
+closed in the FF corner. The ports, registers and record format are in the interface description; this
+page describes how the block works, its arithmetic, and how its sizes and margins follow from the
+requirements.
+
+Data flow
+---------
+
+Matrices move from west to east through five units, and the floorplan keeps them in this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Function
+   * - Estimator receiver
+     - ``u_rx``
+     - Takes beats from the ``est_`` link through a two-entry skid buffer, checks the framing and writes
+       the corner-turn buffer. Takes the core setting at each segment's start beat.
+   * - Corner-turn buffer
+     - ``u_buffer``
+     - Two banks of eight ``fakeram_256x64``. One bank fills while the other is read, one whole matrix per
+       read. Orders each matrix's columns and issues it into the array in a schedule slot.
+   * - Rotation array
+     - ``u_array``
+     - 21 CORDIC rotators under a static schedule. Four QR sweeps give the four singular values.
+   * - Report unit
+     - ``u_report``
+     - Sorts the four values, stores them in a 512-word circular store over two ``fakeram_256x64``, and
+       on the read side computes metrics, subband averages and records for the ``rpt_`` link.
+   * - Register block
+     - ``u_regs``
+     - The ``cfg_`` port, configuration registers with their shadow copy, and the crossing to the core's
+       status and counters.
+
+Back-pressure never enters the rotation array. The buffer issues a matrix only when the report unit has
+reserved a word of the result store for it, so the array has no stall and every matrix leaves it a fixed
+number of cycles after it entered. When ``rpt_ready`` is held low, the store fills, the buffer stops
+issuing, both banks fill, and ``est_ready`` falls.
+
+Estimator receiver
+------------------
+
+Every link input lands on a flop next to its pin. The skid buffer makes ``est_ready`` a flop output, so
+the estimator sees no combinational path through the block. The receiver learns the tone count from run
+0, checks every later run against it, and writes each beat's two 64-bit words into two lanes of the bank
+that is filling. Framing errors, the dropping of beats and the counts are as the interface describes.
+Run 0 longer than 128 beats is also a framing error, raised at its 128th beat. A beat that breaks two
+rules counts one error.
+
+Corner-turn buffer
+------------------
+
+Lane ``s`` of a bank holds, at address ``t``, the word of position pair ``p`` for tone ``t``, with
+``s = (p + 4*(t mod 2)) mod 8``. A beat carries pair ``p`` of tones ``t`` and ``t+1`` and so writes two
+different lanes at the same address, and every SRAM sees at most one access per cycle. Reading address
+``t`` on all eight lanes gives the whole matrix, and a rotation of the lanes by four restores position
+order for odd tones. A bank is read only when its segment is complete and is refilled only when all its
+matrices have been read.
+
+Each SRAM sits behind a wrapper that registers the macro's inputs next to it and captures its read data in
+the cycle after the read. The macro drives its output unknown in a cycle that follows one without
+``ce_in``, so the wrapper captures only after a read. Read data then passes the column ordering and
+travels in registered stages to the array's input register.
 
 Number formats
 --------------
@@ -76,6 +142,231 @@ Sorting
 
 The four values are sorted into descending order before they are stored, and the metrics and records use
 the sorted order (sigma1 the largest).
+
+Accuracy
+--------
+
+The fixed-point result is specified against the floating-point result of the same column ordering and the
+same four sweeps, not against the exact SVD. Over 10,000 random Rayleigh channels (independent complex
+Gaussian elements, each part with an RMS of 8192 input LSBs, clipped to 16 bits), every singular value must
+lie within 1% of sigma1 of the floating-point value at the 99th percentile, and the condition number
+within 0.5 dB at the 99th percentile over tones with sigma4 at least sigma1/100. ``N`` is the least depth
+that meets both. You can repeat the study with ``python3 model/paola_model.py accuracy``.
+
+.. list-table:: Fixed point against the floating-point four sweeps (model accuracy run)
+   :header-rows: 1
+
+   * - N
+     - p99 error, worst value, % of sigma1
+     - p99 condition error, dB
+     - Meets
+   * - 7
+     - 1.50
+     - 1.30
+     - no
+   * - 8
+     - 0.79
+     - 0.71
+     - no
+   * - 9
+     - 0.40
+     - 0.43
+     - yes
+   * - 10
+     - 0.24
+     - 0.33
+     - yes
+
+So ``N = 9`` and ``L = 11``. Beyond ``N = 11`` the error grows again, because every stage adds the bias of
+a floor shift.
+
+Four sweeps do not converge fully. The floating-point four sweeps, against the exact SVD, leave a median
+error of 0.84% (90th percentile 4.2%) on sigma1, 1.30% (6.6%) on sigma2, 0.95% (7.2%) on sigma3 and 0.06%
+(2.5%) on sigma4, and 0.12 dB (0.57 dB) on the condition number. Without the column ordering these were
+2.4% (10%) on sigma1 and 0.31 dB (1.16 dB). This floor belongs to the algorithm and is the same at every
+``N``.
+
+The largest value seen anywhere in the array is 92,663, for a matrix of all -32768 - 32768j, against the
+18-bit limit of 131,071. The residue of a rank-deficient matrix is about 0.2% of sigma1 (sigma2 is 53
+output units for an all-(-32768) matrix), so ``RANK_THRESHOLD`` must be set above that level to report
+such a matrix as rank 1.
+
+Rotation array
+--------------
+
+A rotator is a fully pipelined CORDIC engine that starts one operation per cycle. Its stages are the
+operand select, the quadrant and gain stage, and nine micro-rotations, each one 18-bit addition or
+subtraction and a register. Operations that share a leader's angle (the followers) take each stage's
+decision from the leader. A follower that starts in the same cycle as its leader reads the leader's stage
+register directly. Because a Givens rotation in sweep 1 has six followers and a sweep group has only five
+or six rotators, every rotator also passes its decisions through a delay line of up to three cycles, so a
+follower can start up to three cycles after its leader, in a rotator within three places of it.
+
+The 21 rotators form four groups, one for each sweep, from west to east. A static modulo schedule with an
+initiation interval of ``II = 10`` cycles places each of the 196 operations (63, 44, 44 and 45 in the four
+sweeps) in one of the ten issue slots of one rotator. One matrix enters every ten cycles, in slot 0. Each
+rotator output feeds a chain of at most four registers, and a rotator input selects, in each slot, one tap
+of its own chain or of a chain within three places. Values that wait longer or come from farther away sit
+in 104 small stores that advance once every ten cycles. The conjugate transpose between sweeps is wiring
+and a negation of the imaginary part in the operand select. The schedule is held in the RTL as constant
+tables, which ``model/schedule.py`` generates and checks.
+
+.. list-table:: Schedule over the range of ``ROTATORS`` (``python3 model/schedule.py --report``)
+   :header-rows: 1
+
+   * - ROTATORS
+     - II
+     - Array latency
+     - Largest cut, wires
+   * - 18
+     - 12
+     - 384
+     - 772
+   * - 20
+     - 11
+     - 360
+     - 826
+   * - 21
+     - 10
+     - 348
+     - 716
+   * - 22
+     - 10
+     - 340
+     - 828
+   * - 24
+     - 9
+     - 347
+     - 752
+   * - 28
+     - 8
+     - 347
+     - 716
+
+The critical path of the operation graph is 30 operations, 330 cycles at ``L = 11``. Slot conflicts and
+the locality rules add 18 cycles at 21 rotators. The wires that cross any cut between neighbouring
+rotators stay below 60% of the M4 and M6 tracks at that cut (2,187 wires for a 100 um high core).
+
+Throughput and latency
+----------------------
+
+``ROTATORS`` is 21, the least count that gives ``II = 10``. ``II`` must be at most 10 because of the
+buffer's bank rule. Take alternating segments of 256 and ``k`` tones at full link rate: the long segment
+is read in ``256*II`` cycles, the short one fills the other bank meanwhile, and the next long segment can
+start to fill only once the first bank is free, which takes ``4*256 = 1024`` cycles. Each ``256 + k``
+matrices then take ``256*II + 1024`` cycles, which gives 101 M matrices/s at ``II = 10`` for ``k = 1``
+against the front end's peak of 100 M. At ``II = 12`` it would be 94 M. Steady 256-tone segments run at
+141 M matrices/s, one matrix every ten cycles.
+
+Short segments are held by the report unit's descriptor queue of 32 segments, since a segment holds its
+descriptor from its first issue until its last record is sent. At a read-to-write latency of about 360
+cycles, 1-tone segments run at about 113 M matrices/s.
+
+.. list-table:: Latency from the buffer's SRAM read to the result-store write
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - SRAM read, capture, column ordering and transport to the array
+     - 7
+   * - Rotation array (``ARRAY_LATENCY``)
+     - 348
+   * - Sort and write
+     - 4
+   * - Total, against 380 required and 361 planned
+     - 359
+
+Report unit
+-----------
+
+The report unit sorts the four values of each tone, converts them to 16 bits and writes them into the
+result store. The two result SRAMs form one circular store of 512 words, and a word is reserved for each
+tone when its matrix enters the array. Short segments therefore pack into one macro, and long ones
+alternate between the two. A write always wins a macro, since the array cannot wait, and a read that
+loses waits one cycle.
+
+The metrics and the subband averages are computed from the read side of the store. When the report link
+stalls, reading stops, and nothing computed is left without storage. Each segment's descriptor (tone
+count and setting) enters a 32-entry queue at the segment's first issue and leaves when its last record
+is sent. The read side handles one tone per cycle, and each record takes seven cycles in one pipelined
+multiplier by ``RECIP``, which is well within the ten cycles of a tone at full rate.
+
+Note that ``floor(S * RECIP[n] / 2^24)`` is not always ``floor(S / n)``. For 229 of the 256 tone counts some
+sums give one more (for ``n = 17`` and ``S = 1048576`` the average is 61681). A testbench must use the
+formula of the interface description.
+
+Register block
+--------------
+
+The register port and the configuration registers are in the ``cfg_clk`` domain. A commit copies the
+three settings into a shadow copy and raises a request that is synchronized into ``clk``. The core copies
+the shadow into its setting registers and raises an acknowledge that is synchronized back, and the request
+falls when the acknowledge is seen. The shadow copy has no reset and loads only when the request and the
+synchronized acknowledge are both low. A register-port reset in the middle of a commit therefore never
+changes the shadow while the core may sample it. This relies on the core seeing the request fall within
+the two ``cfg_clk`` cycles of the register port's reset release, which holds because ``clk`` is 14 times
+faster than ``cfg_clk``.
+
+Reads of core registers cross the same way: the address and a request level go into ``clk``, the core
+holds the value in a register and acknowledges, and the port captures it once the synchronized
+acknowledge rises. The core's reset state is synchronized into ``cfg_clk``. While it is set, a core read
+is answered at once with 0x8000_0000, and this goes on for up to two ``cfg_clk`` edges after the core
+leaves reset.
+
+.. list-table:: Clock-domain crossings
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - ``u_regs.u_port.commit_req`` (``cfg_clk``)
+     - ``u_regs.u_core`` (``clk``)
+     - two-flop synchronizer
+   * - ``u_regs.u_port.read_req`` (``cfg_clk``)
+     - ``u_regs.u_core`` (``clk``)
+     - two-flop synchronizer
+   * - ``u_regs.u_core.commit_ack`` and ``read_ack`` (``clk``)
+     - ``u_regs.u_port`` (``cfg_clk``)
+     - two-flop synchronizer
+   * - core reset (``clk``)
+     - ``u_regs.u_port`` (``cfg_clk``)
+     - two-flop synchronizer
+   * - ``u_regs.u_port.shadow`` and ``read_index``
+     - ``u_regs.u_core``
+     - held data qualified by the request synchronizer
+   * - ``u_regs.u_core.read_hold``
+     - ``u_regs.u_port.cfg_rdata``
+     - held data qualified by the acknowledge synchronizer
+
+Clocks, resets and test
+-----------------------
+
+``clk`` enters at the west edge and ``cfg_clk`` at the east edge. The two are asynchronous, and every
+crossing is a two-flop synchronizer or held data qualified by one, bounded in the constraints by
+``set_max_delay`` of one ``clk`` period.
+
+Each reset passes a two-flop synchronizer in its own domain on assertion as well as on release, because
+every other flop has a synchronous reset (no ASAP7 scan flop has an asynchronous one), and an asynchronous
+edge would reach those flops, and the estimator through ``est_ready``, at any time. In the core,
+``est_ready`` takes the synchronizer's output and the rest of the core takes it one flop later, so the link
+stops one edge before the logic behind it is reset. ``scan_mode`` bypasses both synchronizers.
+
+Scan is full. Every flop except the reset synchronizers' is a scan flop, and the chains are stitched by
+placement from ``scan_in`` on the west edge to ``scan_out`` on the east edge. Chains 0 to 14 hold the
+``clk`` flops and are balanced in length, and chain 15 holds the ``cfg_clk`` flops. No chain ends on the
+first stage of a synchronizer. ``scan_en`` selects shift, and also opens every clock gate through the
+gate's test enable. Clock gating is inferred by synthesis where the RTL has enables and instantiated
+through the ``clock_gate`` wrapper of the ASAP7 ICG cell elsewhere.
+
+Memories
+--------
+
+All 18 memories are ``fakeram_256x64``: 256 words of 64 bits, single port, 16.72 um wide and 42.0 um tall,
+with every pin on the left edge in M4 and M1 to M4 blocked over the whole macro. Its timing view is
+typical only, so sign-off derates it by 10%. It gives read data 218 ps after the clock and needs 50 ps of
+setup and hold on every input. The kit's simulation model ORs each written word into the old one, so the
+project uses its own model (``sim/fakeram_256x64.sv``), in which a write stores the word and every access
+returns the old word. The macros have no power model, and sign-off adds 1.5 mW for each.
 
 Internal interfaces
 -------------------
