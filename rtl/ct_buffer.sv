@@ -27,7 +27,9 @@ module ct_buffer (
 );
 
   // Cycles from the read decision to the issue slot
-  localparam int READ_AHEAD = 6;
+  // Two of them are the column ordering. At eight the issue round trip still fits in an interval
+  // of ten, and one more cycle would make ct_issue space the issues out.
+  localparam int READ_AHEAD = 8;
 
   // Bank state
   logic [1:0]  bank_filling;
@@ -206,7 +208,6 @@ module ct_buffer (
   logic [511:0] stage_data;
   logic         stage_valid;
   logic         stage_clk;
-  logic         out_clk;
 
   always_comb begin
     for (int pair = 0; pair < 8; pair++) begin
@@ -228,37 +229,34 @@ module ct_buffer (
     stage_data <= ordered;
   end
 
-  // Drive the matrix into the array
-  clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (stage_valid),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
+  // Order the columns on the way into the array
+  column_order u_column_order (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .in_valid  (stage_valid),
+    .in_data   (stage_data),
+    .out_valid (mat_valid),
+    .out_data  (mat_data)
   );
 
-  always_ff @(posedge out_clk) begin
-    mat_data <= stage_data;
-  end
-
   // Carry the matrix flags to the issue slot
-  logic [5:0] first_pipe;
-  logic [5:0] last_pipe;
+  logic [READ_AHEAD-1:0] first_pipe;
+  logic [READ_AHEAD-1:0] last_pipe;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid <= 1'b0;
-      mat_valid   <= 1'b0;
-      first_pipe  <= 6'd0;
-      last_pipe   <= 6'd0;
+      first_pipe  <= '0;
+      last_pipe   <= '0;
     end else begin
       stage_valid <= read_valid[2];
-      mat_valid   <= stage_valid;
-      first_pipe  <= {first_pipe[4:0], issue & (rd_tone == 8'd0)};
-      last_pipe   <= {last_pipe[4:0], issue & tone_last};
+      first_pipe  <= {first_pipe[READ_AHEAD-2:0], issue & (rd_tone == 8'd0)};
+      last_pipe   <= {last_pipe[READ_AHEAD-2:0], issue & tone_last};
     end
   end
 
-  assign mat_first = first_pipe[5];
-  assign mat_last  = last_pipe[5];
+  assign mat_first = first_pipe[READ_AHEAD-1];
+  assign mat_last  = last_pipe[READ_AHEAD-1];
 
 endmodule
