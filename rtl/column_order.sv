@@ -11,6 +11,7 @@ module column_order (
   output logic [511:0] out_data
 );
 
+  // Carry word of a 3:2 compressor, shifted up one place
   function automatic logic [19:0] carry_word(input logic [19:0] a, input logic [19:0] b, input logic [19:0] c,
                                              input logic low);
     carry_word = {(a[18:0] & b[18:0]) | (a[18:0] & c[18:0]) | (b[18:0] & c[18:0]), low};
@@ -36,7 +37,7 @@ module column_order (
   end
 
   // Reduce each column to three words
-  // Every carry word leaves bit 0 free, so six sign bits ride there. The last two enter as a
+  // Every carry word leaves bit 0 free, so six of the sign bits are added there. The last two enter as a
   // two-bit count beside the last pair of magnitudes.
   logic [19:0] level1_sum [4][3];
   logic [19:0] level1_carry [4][3];
