@@ -8,6 +8,3 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# Apply on-chip variation
-set_timing_derate -late 1.05
-set_timing_derate -early 0.95

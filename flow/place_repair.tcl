@@ -9,13 +9,17 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Report the worst paths with their start and end points
-set report $::env(REPORTS_DIR)/3_placed_timing.rpt
-report_worst_slack -max > $report
-report_tns >> $report
-report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end >> $report
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+set report_file $::env(REPORTS_DIR)/3_placed_timing.rpt
+report_worst_slack -max > $report_file
+report_tns >> $report_file
+set report [open $report_file a]
+puts $report "slack (ps)  startpoint -> endpoint"
+set paths [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack]
+foreach path $paths {
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  puts $report [format "%8.1f  %s -> %s" [get_property $path slack] $start $end]
+}
+close $report
 report_worst_slack -max
 report_tns
-
-# Write the placed view for checks
-write_def $::env(RESULTS_DIR)/3_place.def

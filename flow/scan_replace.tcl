@@ -42,7 +42,7 @@ if {[dict size $keep] != 4} {
 }
 
 # Replace every other flop with its scan twin
-# The scan flops have QN only, so a flop with Q gets an inverter behind it.
+# The scan flops have QN only, so a flop with Q stops the run.
 set replaced {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -52,6 +52,9 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $keep $name]} {
     continue
+  }
+  if {$inverted ne "N"} {
+    error "Flop $name ($master_name) has no scan twin with the same output."
   }
   set scan_master [$db findMaster "SDF${edge}x${drive}_ASAP7_75t_${flavor}"]
   if {$scan_master eq "NULL"} {
@@ -70,16 +73,8 @@ foreach inst [$block getInsts] {
   [$scan_inst findITerm D] connect $data_net
   [$scan_inst findITerm CLK] connect $clock_net
   [$scan_inst findITerm SE] connect $scan_enable_net
-  if {$inverted eq "N"} {
-    if {$output_net ne "NULL"} {
-      [$scan_inst findITerm QN] connect $output_net
-    }
-  } else {
-    set inverted_net [odb::dbNet_create $block "${name}_qn"]
-    [$scan_inst findITerm QN] connect $inverted_net
-    set inverter [odb::dbInst_create $block [$db findMaster "INVx2_ASAP7_75t_${flavor}"] "${name}_q"]
-    [$inverter findITerm A] connect $inverted_net
-    [$inverter findITerm Y] connect $output_net
+  if {$output_net ne "NULL"} {
+    [$scan_inst findITerm QN] connect $output_net
   }
   dict incr replaced "$master_name -> [$scan_master getName]"
 }
@@ -91,3 +86,7 @@ foreach {pair count} $replaced {
   incr total $count
 }
 puts "Scan flops: $total"
+
+# Read the constraints again
+# Each scan flop is a new instance, so exceptions that named pins of the old flop went with it.
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc

@@ -15,7 +15,7 @@ set db [ord::get_db]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # Sum the cell area as it stands after scan replacement
-# Every flop but the four reset synchronizer flops becomes its scan twin, and a flop with Q also gets an inverter.
+# Every flop but the four reset synchronizer flops becomes its scan twin.
 set cell_area 0.0
 set macro_area 0.0
 set flops 0
@@ -26,12 +26,9 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  if {[regexp {^DFF([HL])Q(N?)x(\d+)_ASAP7_75t_(\w+)$} [$master getName] -> edge inverted drive flavor]} {
+  if {[regexp {^DFF([HL])QNx(\d+)_ASAP7_75t_(\w+)$} [$master getName] -> edge drive flavor]} {
     set scan_master [$db findMaster "SDF${edge}x${drive}_ASAP7_75t_${flavor}"]
     set area [expr {[$scan_master getWidth] * [$scan_master getHeight] / $dbu / $dbu}]
-    if {$inverted eq ""} {
-      set area [expr {$area + 0.0729}]
-    }
     incr flops
   }
   set cell_area [expr {$cell_area + $area}]

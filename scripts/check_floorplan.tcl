@@ -1,9 +1,33 @@
+#!/usr/bin/env tclsh
 # Floorplan and scan check
+
+# Start again inside the layout tool
+# The tool passes no arguments to its script, so this shell hands them over in the environment.
+if {![namespace exists ::ord]} {
+  lassign $argv placed_def config_file
+  if {$placed_def eq ""} {
+    puts stderr "usage: check_floorplan.tcl PLACED_DEF \[FLOW_CONFIG\]"
+    exit 2
+  }
+  set ::env(PLACED_DEF) [file normalize $placed_def]
+  if {![info exists ::env(FLOORPLAN_DEF)]} {
+    set ::env(FLOORPLAN_DEF) [file join [file dirname $::env(PLACED_DEF)] 2_floorplan.def]
+  }
+  if {$config_file ne ""} {
+    set ::env(FLOW_CONFIG) [file normalize $config_file]
+  }
+  set status [catch {exec openroad -exit [info script] >@ stdout 2>@ stderr}]
+  exit [expr {$status ? 1 : 0}]
+}
 
 set project [file normalize [file join [file dirname [info script]] ..]]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set floorplan_def $::env(FLOORPLAN_DEF)
 set placed_def $::env(PLACED_DEF)
+set config_file $project/flow/config.mk
+if {[info exists ::env(FLOW_CONFIG)]} {
+  set config_file $::env(FLOW_CONFIG)
+}
 set failures 0
 
 # Report one result
@@ -19,7 +43,7 @@ proc check {condition message} {
 
 # Read the flow settings, letting the environment override the file
 set settings {}
-set config [open $project/flow/config.mk]
+set config [open $config_file]
 while {[gets $config line] >= 0} {
   if {[regexp {^\s*export\s+(\w+)\s*\??[:]?=\s*(.*?)\s*$} $line -> name value]} {
     dict set settings $name $value
@@ -35,7 +59,12 @@ foreach name {DIE_AREA CORE_AREA MAX_ROUTING_LAYER SCAN_CHAINS MACRO_ROWS_HALO_X
     exit 1
   }
 }
-
+foreach def_file [list $floorplan_def $placed_def] {
+  if {![file exists $def_file]} {
+    puts "FAIL $def_file is missing"
+    exit 1
+  }
+}
 # Load a layout
 proc load_layout {def_file} {
   global platform
