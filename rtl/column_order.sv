@@ -68,12 +68,11 @@ module column_order (
     end
   end
 
-  // Register the norm words beside the matrix
+  // Register the norm words
   // The norm is below 2^19, so every word of it is too.
   logic         norm_valid;
   logic         norm_clk;
   logic [18:0]  norm_word [4][3];
-  logic [511:0] norm_data;
 
   clock_gate u_norm_gate (
     .clk         (clk),
@@ -88,7 +87,6 @@ module column_order (
       norm_word[column][1] <= level3_carry[column][18:0];
       norm_word[column][2] <= level2_carry[column][1][18:0];
     end
-    norm_data <= in_data;
   end
 
   // Reduce each norm to a sum and a carry word
@@ -144,7 +142,6 @@ module column_order (
   logic         select_valid;
   logic         select_clk;
   logic [5:0]   row_not_less [4];
-  logic [511:0] select_data;
 
   clock_gate u_select_gate (
     .clk         (clk),
@@ -157,7 +154,6 @@ module column_order (
     for (int row = 0; row < 4; row++) begin
       row_not_less[row] <= not_less;
     end
-    select_data <= norm_data;
   end
 
   // Rank each column
@@ -184,15 +180,16 @@ module column_order (
   end
 
   // Move each column to its rank
+  // The matrix is taken from in_data itself, which must hold from in_valid until out_valid.
   logic [511:0] ordered;
 
   always_comb begin
     for (int row = 0; row < 4; row++) begin
       for (int position = 0; position < 4; position++) begin
-        ordered[32*(4*row + position) +: 32] = ({32{select[row][position][0]}} & select_data[32*(4*row) +: 32])
-                                             | ({32{select[row][position][1]}} & select_data[32*(4*row + 1) +: 32])
-                                             | ({32{select[row][position][2]}} & select_data[32*(4*row + 2) +: 32])
-                                             | ({32{select[row][position][3]}} & select_data[32*(4*row + 3) +: 32]);
+        ordered[32*(4*row + position) +: 32] = ({32{select[row][position][0]}} & in_data[32*(4*row) +: 32])
+                                             | ({32{select[row][position][1]}} & in_data[32*(4*row + 1) +: 32])
+                                             | ({32{select[row][position][2]}} & in_data[32*(4*row + 2) +: 32])
+                                             | ({32{select[row][position][3]}} & in_data[32*(4*row + 3) +: 32]);
       end
     end
   end

@@ -28,7 +28,8 @@ module ct_buffer (
 
   // Cycles from the read decision to the issue slot
   // Two of them are the column ordering. At eight the issue round trip still fits in an interval
-  // of ten, and one more cycle would make ct_issue space the issues out.
+  // of ten, and one more cycle would make ct_issue space the issues out. Because issues are then at
+  // least ten cycles apart, only one matrix is ever between the read decision and mat_valid.
   localparam int READ_AHEAD = 8;
 
   // Bank state
@@ -103,6 +104,8 @@ module ct_buffer (
   logic       read_go;
   logic       read_bank;
   logic [7:0] read_addr;
+  logic       read_first;
+  logic       read_last;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -114,8 +117,10 @@ module ct_buffer (
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      read_bank <= rd_bank;
-      read_addr <= rd_tone;
+      read_bank  <= rd_bank;
+      read_addr  <= rd_tone;
+      read_first <= (rd_tone == 8'd0);
+      read_last  <= tone_last;
     end
   end
 
@@ -172,8 +177,7 @@ module ct_buffer (
 
   // Follow the read through the macro
   logic [2:0] read_valid;
-  logic [1:0] read_bank_pipe;
-  logic [1:0] read_odd_pipe;
+  logic       stage_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -183,31 +187,27 @@ module ct_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_bank_pipe <= {read_bank_pipe[0], read_bank};
-    read_odd_pipe  <= {read_odd_pipe[0], read_addr[0]};
-  end
-
   // Decode one lane select for each position pair
   // Every pair gets its own one-hot select flops, because a single bank and parity select would fan
-  // out to all 512 bits of the read mux across the whole buffer.
+  // out to all 512 bits of the read mux across the whole buffer. The selects follow the read command
+  // one cycle later and hold with it until the next issue.
   logic [3:0] pair_select [8];
 
   always_ff @(posedge clk) begin
     for (int pair = 0; pair < 8; pair++) begin
-      pair_select[pair] <= {read_bank_pipe[1] & read_odd_pipe[1],
-                            read_bank_pipe[1] & ~read_odd_pipe[1],
-                            ~read_bank_pipe[1] & read_odd_pipe[1],
-                            ~read_bank_pipe[1] & ~read_odd_pipe[1]};
+      pair_select[pair] <= {read_bank & read_addr[0],
+                            read_bank & ~read_addr[0],
+                            ~read_bank & read_addr[0],
+                            ~read_bank & ~read_addr[0]};
     end
   end
 
   // Select the bank and restore position order
-  // Odd tones sit four lanes over, so pair p of an odd tone is read from lane p^4.
+  // Odd tones sit four lanes over, so pair p of an odd tone is read from lane p^4. The matrix is not
+  // copied out of the capture registers. They hold it until the next read of the same bank, which
+  // comes with the next issue at least ten cycles later, and mat_data takes the matrix four cycles
+  // after they load it. A write never loads them.
   logic [511:0] ordered;
-  logic [511:0] stage_data;
-  logic         stage_valid;
-  logic         stage_clk;
 
   always_comb begin
     for (int pair = 0; pair < 8; pair++) begin
@@ -218,45 +218,31 @@ module ct_buffer (
     end
   end
 
-  clock_gate u_stage_gate (
-    .clk         (clk),
-    .enable      (read_valid[2]),
-    .test_enable (scan_en),
-    .gated_clk   (stage_clk)
-  );
-
-  always_ff @(posedge stage_clk) begin
-    stage_data <= ordered;
-  end
-
   // Order the columns on the way into the array
   column_order u_column_order (
     .clk       (clk),
     .rst       (rst),
     .scan_en   (scan_en),
     .in_valid  (stage_valid),
-    .in_data   (stage_data),
+    .in_data   (ordered),
     .out_valid (mat_valid),
     .out_data  (mat_data)
   );
 
-  // Carry the matrix flags to the issue slot
-  logic [READ_AHEAD-1:0] first_pipe;
-  logic [READ_AHEAD-1:0] last_pipe;
-
+  // Start the ordering one cycle after the capture
+  // No data moves in this cycle. It keeps the read lead at READ_AHEAD, from which ct_issue takes its
+  // read phase.
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid <= 1'b0;
-      first_pipe  <= '0;
-      last_pipe   <= '0;
     end else begin
       stage_valid <= read_valid[2];
-      first_pipe  <= {first_pipe[READ_AHEAD-2:0], issue & (rd_tone == 8'd0)};
-      last_pipe   <= {last_pipe[READ_AHEAD-2:0], issue & tone_last};
     end
   end
 
-  assign mat_first = first_pipe[READ_AHEAD-1];
-  assign mat_last  = last_pipe[READ_AHEAD-1];
+  // Present the matrix flags from the read command
+  // They hold from the issue until the next one, past mat_valid.
+  assign mat_first = read_first;
+  assign mat_last  = read_last;
 
 endmodule
