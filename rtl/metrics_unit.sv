@@ -1,16 +1,16 @@
 // Per-tone metrics
 module metrics_unit (
-  input  logic                      clk,
-  input  logic                      rst,
-  input  logic                      in_valid,
-  input  logic [63:0]               in_sigma,
-  input  report_pkg::tone_tag_t     in_tag,
-  output logic                      out_valid,
-  output logic [2:0]                out_rank,
-  output logic [14:0]               out_cond,
-  output logic [15:0]               out_capacity,
-  output logic [63:0]               out_sigma,
-  output report_pkg::subband_info_t out_info
+  input  logic                                            clk,
+  input  logic                                            rst,
+  input  report_pkg::setting_t [report_pkg::SETTINGS-1:0] settings,
+  input  logic                                            in_valid,
+  input  logic [63:0]                                     in_sigma,
+  input  report_pkg::tone_tag_t                           in_tag,
+  output logic                                            out_valid,
+  output logic [2:0]                                      out_rank,
+  output logic [14:0]                                     out_cond,
+  output logic [15:0]                                     out_capacity,
+  output report_pkg::subband_info_t                       out_info
 );
 
   import paola_tables_pkg::*;
@@ -28,25 +28,25 @@ module metrics_unit (
 
   assign out_valid = valid[5];
 
-  // Carry the singular values and the tag
-  logic [63:0]               sigma [5];
-  report_pkg::subband_info_t info  [5];
-  logic [13:0]               rank_threshold [3];
-  logic [13:0]               noise_log2 [3];
+  // Carry the tag
+  // The segment's setting travels as its table index and is read out one stage before the comparison,
+  // which the descriptor queue allows because the entry stays in use until the segment is sent.
+  logic [63:0]                sigma;
+  report_pkg::subband_info_t  info [5];
+  report_pkg::setting_index_t setting [2];
+  logic [13:0]                rank_threshold;
+  logic [13:0]                noise_log2;
 
   always_ff @(posedge clk) begin
-    sigma[0]          <= in_sigma;
-    info[0]           <= in_tag.info;
-    rank_threshold[0] <= in_tag.rank_threshold;
-    noise_log2[0]     <= in_tag.noise_log2;
+    sigma      <= in_sigma;
+    info[0]    <= in_tag.info;
+    setting[0] <= in_tag.setting;
+    setting[1] <= setting[0];
     for (int s = 1; s < 5; s++) begin
-      sigma[s] <= sigma[s-1];
-      info[s]  <= info[s-1];
+      info[s] <= info[s-1];
     end
-    for (int s = 1; s < 3; s++) begin
-      rank_threshold[s] <= rank_threshold[s-1];
-      noise_log2[s]     <= noise_log2[s-1];
-    end
+    rank_threshold <= settings[setting[1]].rank_threshold;
+    noise_log2     <= settings[setting[1]].noise_log2;
   end
 
   // Find the leading one and the eight bits below it
@@ -59,7 +59,7 @@ module metrics_unit (
       logic [15:0] value;
       logic [3:0]  lead;
       logic [15:0] normalized;
-      value = sigma[0][16*(3-i) +: 16];
+      value = sigma[16*(3-i) +: 16];
       lead  = '0;
       for (int b = 1; b < 16; b++) begin
         if (value[b]) begin
@@ -94,9 +94,9 @@ module metrics_unit (
     for (int i = 0; i < 4; i++) begin
       logic signed [15:0] l;
       logic signed [15:0] shifted;
-      l            = signed'({3'b000, lg[i], 1'b0}) - signed'({2'b00, noise_log2[2]});
+      l            = signed'({3'b000, lg[i], 1'b0}) - signed'({2'b00, noise_log2});
       shifted      = l + 16'sd2048;
-      rank_bit[i]  <= {1'b0, lg[i], 1'b0} >= rank_threshold[2];
+      rank_bit[i]  <= {1'b0, lg[i], 1'b0} >= rank_threshold;
       below[i]     <= l < -16'sd2048;
       above[i]     <= l >= 16'sd2048;
       level[i]     <= l[12:0];
@@ -132,7 +132,6 @@ module metrics_unit (
     out_rank     <= rank;
     out_cond     <= cond;
     out_capacity <= 16'(capacity[0]) + 16'(capacity[1]) + 16'(capacity[2]) + 16'(capacity[3]);
-    out_sigma    <= sigma[4];
     out_info     <= info[4];
   end
 

@@ -1,20 +1,20 @@
 // Tone read sequencer
 module report_sequencer (
-  input  logic                      clk,
-  input  logic                      rst,
-  input  logic                      desc_valid,
-  input  report_pkg::segment_desc_t desc,
-  output logic                      desc_advance,
-  input  logic                      room,
-  output logic                      read_request,
-  input  logic                      read_grant,
-  output report_pkg::tone_tag_t     tag
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       desc_valid,
+  input  report_pkg::segment_desc_t  desc,
+  input  report_pkg::setting_index_t desc_setting,
+  output logic                       desc_advance,
+  input  logic                       room,
+  output logic                       read_request,
+  input  logic                       read_grant,
+  output report_pkg::tone_tag_t      tag
 );
 
   logic        loaded;
   logic [8:0]  subband_size;
-  logic [13:0] rank_threshold;
-  logic [13:0] noise_log2;
+  logic [1:0]  setting;
   logic [8:0]  tones_left;
   logic [8:0]  subband_left;
   logic [8:0]  subband_count;
@@ -29,7 +29,7 @@ module report_sequencer (
   assign read_request = loaded & room;
 
   // Clamp the subband size to 256 tones
-  assign load_size = (desc.subband_log2 > 4'd8) ? 9'd256 : (9'd1 << desc.subband_log2);
+  assign load_size = (desc.setting.subband_log2 > 4'd8) ? 9'd256 : (9'd1 << desc.setting.subband_log2);
   assign remaining = tones_left - 9'd1;
 
   always_ff @(posedge clk) begin
@@ -47,14 +47,13 @@ module report_sequencer (
   // Step through tones and subbands
   always_ff @(posedge clk) begin
     if (desc_advance) begin
-      subband_size   <= load_size;
-      rank_threshold <= desc.rank_threshold;
-      noise_log2     <= desc.noise_log2;
-      tones_left     <= desc.tone_count;
-      subband        <= '0;
-      subband_left   <= (desc.tone_count < load_size) ? desc.tone_count : load_size;
-      subband_count  <= (desc.tone_count < load_size) ? desc.tone_count : load_size;
-      last_subband   <= desc.tone_count <= load_size;
+      subband_size  <= load_size;
+      setting       <= desc_setting;
+      tones_left    <= desc.tone_count;
+      subband       <= '0;
+      subband_left  <= (desc.tone_count < load_size) ? desc.tone_count : load_size;
+      subband_count <= (desc.tone_count < load_size) ? desc.tone_count : load_size;
+      last_subband  <= desc.tone_count <= load_size;
     end else if (read_grant) begin
       tones_left <= remaining;
       if (subband_left == 9'd1) begin
@@ -74,8 +73,7 @@ module report_sequencer (
     tag.info.last_subband = last_subband;
     tag.info.count        = subband_count;
     tag.info.closes       = subband_left == 9'd1;
-    tag.rank_threshold    = rank_threshold;
-    tag.noise_log2        = noise_log2;
+    tag.setting           = setting;
   end
 
 endmodule

@@ -51,22 +51,26 @@ module report_unit (
   );
 
   // Keep each segment's descriptor until its last record is sent
-  logic                      desc_valid;
-  logic                      desc_advance;
-  logic                      segment_sent;
-  report_pkg::segment_desc_t desc_head;
+  logic                                            desc_valid;
+  logic                                            desc_advance;
+  logic                                            segment_sent;
+  report_pkg::segment_desc_t                       desc_head;
+  report_pkg::setting_index_t                      desc_setting;
+  report_pkg::setting_t [report_pkg::SETTINGS-1:0] settings;
 
   report_descriptor_fifo u_descriptors (
-    .clk        (clk),
-    .rst        (rst),
-    .scan_en    (scan_en),
-    .push       (mat_valid & mat_first),
-    .push_desc  (seg_desc),
-    .space      (desc_space),
-    .head_valid (desc_valid),
-    .head_desc  (desc_head),
-    .advance    (desc_advance),
-    .retire     (segment_sent)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .push         (mat_valid & mat_first),
+    .push_desc    (seg_desc),
+    .space        (desc_space),
+    .head_valid   (desc_valid),
+    .head_desc    (desc_head),
+    .head_setting (desc_setting),
+    .advance      (desc_advance),
+    .retire       (segment_sent),
+    .settings     (settings)
   );
 
   // Read tones in order and tag them with their subband
@@ -82,6 +86,7 @@ module report_unit (
     .rst          (rst),
     .desc_valid   (desc_valid),
     .desc         (desc_head),
+    .desc_setting (desc_setting),
     .desc_advance (desc_advance),
     .room         (tone_room),
     .read_request (read_request),
@@ -113,12 +118,12 @@ module report_unit (
   logic [2:0]                metric_rank;
   logic [14:0]               metric_cond;
   logic [15:0]               metric_capacity;
-  logic [63:0]               metric_sigma;
   report_pkg::subband_info_t metric_info;
 
   metrics_unit u_metrics (
     .clk          (clk),
     .rst          (rst),
+    .settings     (settings),
     .in_valid     (tone_take),
     .in_sigma     (tone_data),
     .in_tag       (tone_tag),
@@ -126,7 +131,6 @@ module report_unit (
     .out_rank     (metric_rank),
     .out_cond     (metric_cond),
     .out_capacity (metric_capacity),
-    .out_sigma    (metric_sigma),
     .out_info     (metric_info)
   );
 
@@ -140,14 +144,15 @@ module report_unit (
     .clk           (clk),
     .rst           (rst),
     .scan_en       (scan_en),
+    .take_valid    (tone_take),
+    .take_closes   (tone_tag.info.closes),
+    .take_sigma    (tone_data),
+    .close_room    (close_room),
     .tone_valid    (metric_valid),
     .tone_rank     (metric_rank),
     .tone_cond     (metric_cond),
     .tone_capacity (metric_capacity),
-    .tone_sigma    (metric_sigma),
     .tone_info     (metric_info),
-    .close_reserve (tone_take & tone_tag.info.closes),
-    .close_room    (close_room),
     .record_valid  (record_valid),
     .record_word0  (record_word0),
     .record_word1  (record_word1),

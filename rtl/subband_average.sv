@@ -3,14 +3,15 @@ module subband_average (
   input  logic                      clk,
   input  logic                      rst,
   input  logic                      scan_en,
+  input  logic                      take_valid,
+  input  logic                      take_closes,
+  input  logic [63:0]               take_sigma,
+  output logic                      close_room,
   input  logic                      tone_valid,
   input  logic [2:0]                tone_rank,
   input  logic [14:0]               tone_cond,
   input  logic [15:0]               tone_capacity,
-  input  logic [63:0]               tone_sigma,
   input  report_pkg::subband_info_t tone_info,
-  input  logic                      close_reserve,
-  output logic                      close_room,
   output logic                      record_valid,
   output logic [63:0]               record_word0,
   output logic [63:0]               record_word1,
@@ -27,36 +28,70 @@ module subband_average (
     logic [10:0]               rank;
     logic [22:0]               cond;
     logic [23:0]               capacity;
-    logic [23:0]               sigma1;
-    logic [23:0]               sigma2;
-    logic [23:0]               sigma3;
-    logic [23:0]               sigma4;
-  } sums_t;
+  } metric_sums_t;
 
-  // Accumulate the open subband
-  sums_t sums;
-  sums_t sums_next;
-  logic  sums_empty;
+  typedef struct packed {
+    logic [23:0] sigma1;
+    logic [23:0] sigma2;
+    logic [23:0] sigma3;
+    logic [23:0] sigma4;
+  } sigma_sums_t;
+
+  // Sum the singular values as tones are taken
+  // These sums need no pipeline of their own, because a closing tone is taken only once its queue
+  // entry is reserved, so they are written into that entry six cycles ahead of the metric sums.
+  sigma_sums_t sigma_sums;
+  sigma_sums_t sigma_next;
+  logic        sigma_empty;
+  logic        close_reserve;
+
+  assign close_reserve = take_valid & take_closes;
 
   always_comb begin
-    sums_next      = sums;
+    if (sigma_empty) begin
+      sigma_next.sigma1 = 24'(take_sigma[63:48]);
+      sigma_next.sigma2 = 24'(take_sigma[47:32]);
+      sigma_next.sigma3 = 24'(take_sigma[31:16]);
+      sigma_next.sigma4 = 24'(take_sigma[15:0]);
+    end else begin
+      sigma_next.sigma1 = sigma_sums.sigma1 + 24'(take_sigma[63:48]);
+      sigma_next.sigma2 = sigma_sums.sigma2 + 24'(take_sigma[47:32]);
+      sigma_next.sigma3 = sigma_sums.sigma3 + 24'(take_sigma[31:16]);
+      sigma_next.sigma4 = sigma_sums.sigma4 + 24'(take_sigma[15:0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sigma_empty <= 1'b1;
+    end else if (take_valid) begin
+      sigma_empty <= take_closes;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_valid & ~take_closes) begin
+      sigma_sums <= sigma_next;
+    end
+  end
+
+  // Accumulate the metrics of the open subband
+  logic [10:0]  rank_sum;
+  logic [22:0]  cond_sum;
+  logic [23:0]  capacity_sum;
+  logic         sums_empty;
+  metric_sums_t sums_next;
+
+  always_comb begin
     sums_next.info = tone_info;
     if (sums_empty) begin
       sums_next.rank     = 11'(tone_rank);
       sums_next.cond     = 23'(tone_cond);
       sums_next.capacity = 24'(tone_capacity);
-      sums_next.sigma1   = 24'(tone_sigma[63:48]);
-      sums_next.sigma2   = 24'(tone_sigma[47:32]);
-      sums_next.sigma3   = 24'(tone_sigma[31:16]);
-      sums_next.sigma4   = 24'(tone_sigma[15:0]);
     end else begin
-      sums_next.rank     = sums.rank + 11'(tone_rank);
-      sums_next.cond     = sums.cond + 23'(tone_cond);
-      sums_next.capacity = sums.capacity + 24'(tone_capacity);
-      sums_next.sigma1   = sums.sigma1 + 24'(tone_sigma[63:48]);
-      sums_next.sigma2   = sums.sigma2 + 24'(tone_sigma[47:32]);
-      sums_next.sigma3   = sums.sigma3 + 24'(tone_sigma[31:16]);
-      sums_next.sigma4   = sums.sigma4 + 24'(tone_sigma[15:0]);
+      sums_next.rank     = rank_sum + 11'(tone_rank);
+      sums_next.cond     = cond_sum + 23'(tone_cond);
+      sums_next.capacity = capacity_sum + 24'(tone_capacity);
     end
   end
 
@@ -70,52 +105,74 @@ module subband_average (
 
   always_ff @(posedge clk) begin
     if (tone_valid & ~tone_info.closes) begin
-      sums <= sums_next;
+      rank_sum     <= sums_next.rank;
+      cond_sum     <= sums_next.cond;
+      capacity_sum <= sums_next.capacity;
     end
   end
 
   // Queue closed subbands
-  logic [1:0] close_write;
-  logic [1:0] close_read;
-  logic [1:0] close_pending;
-  logic       close_pop;
-  sums_t      close_entry [CLOSE_DEPTH];
-  sums_t      head;
+  logic [1:0]   close_write;
+  logic [1:0]   sigma_write;
+  logic [1:0]   close_read;
+  logic [1:0]   close_pending;
+  logic         close_pop;
+  metric_sums_t close_metrics [CLOSE_DEPTH];
+  sigma_sums_t  close_sigmas [CLOSE_DEPTH];
+  metric_sums_t head;
+  sigma_sums_t  head_sigmas;
 
   for (genvar i = 0; i < CLOSE_DEPTH; i++) begin : g_close
-    logic entry_clk;
+    logic metrics_clk;
+    logic sigmas_clk;
 
-    clock_gate u_gate (
+    clock_gate u_metrics_gate (
       .clk         (clk),
       .enable      (tone_valid & tone_info.closes & (close_write[0] == i)),
       .test_enable (scan_en),
-      .gated_clk   (entry_clk)
+      .gated_clk   (metrics_clk)
     );
 
-    sums_t value;
+    clock_gate u_sigmas_gate (
+      .clk         (clk),
+      .enable      (close_reserve & (sigma_write[0] == i)),
+      .test_enable (scan_en),
+      .gated_clk   (sigmas_clk)
+    );
 
-    always_ff @(posedge entry_clk) begin
-      value <= sums_next;
+    metric_sums_t metrics_value;
+    sigma_sums_t  sigmas_value;
+
+    always_ff @(posedge metrics_clk) begin
+      metrics_value <= sums_next;
     end
 
-    assign close_entry[i] = value;
+    always_ff @(posedge sigmas_clk) begin
+      sigmas_value <= sigma_next;
+    end
+
+    assign close_metrics[i] = metrics_value;
+    assign close_sigmas[i]  = sigmas_value;
   end
 
   // Hold a place for every closing tone taken into the metrics
   always_ff @(posedge clk) begin
     if (rst) begin
       close_write   <= '0;
+      sigma_write   <= '0;
       close_read    <= '0;
       close_pending <= '0;
     end else begin
       close_write   <= close_write + 2'(tone_valid & tone_info.closes);
+      sigma_write   <= sigma_write + 2'(close_reserve);
       close_read    <= close_read + 2'(close_pop);
       close_pending <= close_pending + 2'(close_reserve) - 2'(close_pop);
     end
   end
 
   assign close_room = close_pending < 2'(CLOSE_DEPTH);
-  assign head       = close_entry[close_read[0]];
+  assign head        = close_metrics[close_read[0]];
+  assign head_sigmas = close_sigmas[close_read[0]];
 
   // Issue the seven sums of the head entry in turn
   logic                      advance;
@@ -137,10 +194,10 @@ module subband_average (
       3'd0: head_sum = {9'd0, head.rank, 4'd0};
       3'd1: head_sum = {1'b0, head.cond};
       3'd2: head_sum = head.capacity;
-      3'd3: head_sum = head.sigma1;
-      3'd4: head_sum = head.sigma2;
-      3'd5: head_sum = head.sigma3;
-      default: head_sum = head.sigma4;
+      3'd3: head_sum = head_sigmas.sigma1;
+      3'd4: head_sum = head_sigmas.sigma2;
+      3'd5: head_sum = head_sigmas.sigma3;
+      default: head_sum = head_sigmas.sigma4;
     endcase
   end
 
