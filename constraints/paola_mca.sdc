@@ -128,10 +128,15 @@ set_max_delay $crossing_bound -ignore_clock_latency -to $synchronizer_inputs
 set_false_path -hold -to $synchronizer_inputs
 
 # The shadow settings, the read index and the read holding register are each held still
-# while a synchronized request or acknowledge tells the other domain to take them.
-set qualified_sources [get_pins -hierarchical {*u_regs.u_port.shadow*/CLK *u_regs.u_port.read_index*/CLK
-  *u_regs.u_core.read_hold*/CLK}]
-# Bound the qualified data
-set_max_delay $crossing_bound -ignore_clock_latency -from $qualified_sources
-# No hold check on the qualified data
-set_false_path -hold -from $qualified_sources
+# while a synchronized request or acknowledge tells the other domain to take them. Only
+# their paths into the other domain are excepted, since the read index also holds itself.
+set cfg_qualified [get_pins -hierarchical {*u_regs.u_port.shadow*/CLK *u_regs.u_port.read_index*/CLK}]
+set core_qualified [get_pins -hierarchical *u_regs.u_core.read_hold*/CLK]
+# Bound the settings and read index into the core
+set_max_delay $crossing_bound -ignore_clock_latency -from $cfg_qualified -to [get_clocks clk]
+# No hold check on the settings and read index into the core
+set_false_path -hold -from $cfg_qualified -to [get_clocks clk]
+# Bound the read data into the register port
+set_max_delay $crossing_bound -ignore_clock_latency -from $core_qualified -to [get_clocks cfg_clk]
+# No hold check on the read data into the register port
+set_false_path -hold -from $core_qualified -to [get_clocks cfg_clk]
