@@ -286,10 +286,16 @@ alternate between the two. A write always wins a macro, since the array cannot w
 loses waits one cycle.
 
 The metrics and the subband averages are computed from the read side of the store. When the report link
-stalls, reading stops, and nothing computed is left without storage. Each segment's descriptor (tone
-count and setting) enters a 32-entry queue at the segment's first issue and leaves when its last record
-is sent. The read side handles one tone per cycle, and each record takes seven cycles in one pipelined
-multiplier by ``RECIP``, which is well within the ten cycles of a tone at full rate.
+stalls, reading stops, and nothing computed is left without storage. Each segment's descriptor enters a
+32-entry queue at the segment's first issue and leaves when its last record is sent. A descriptor holds
+the tone count and the index of the segment's setting in a table of four settings. A segment whose
+setting differs from the newest one in the table takes the next entry. An entry is in use from the
+segment that wrote it until the last segment that refers to it has been sent. Because the report unit
+cannot know whether the next segment brings a new setting, ``desc_space`` is low while all four entries
+are in use. That needs three segments with new settings to start while an older segment is still in the
+queue, and while settings are unchanged the rate is that of the queue alone. The read side handles one
+tone per cycle, and each record takes seven cycles in one pipelined multiplier by ``RECIP``, which is
+well within the ten cycles of a tone at full rate.
 
 Note that ``floor(S * RECIP[n] / 2^24)`` is not always ``floor(S / n)``. For 229 of the 256 tone counts some
 sums give one more (for ``n = 17`` and ``S = 1048576`` the average is 61681). A testbench must use the
