@@ -89,8 +89,12 @@ module report_descriptor_fifo #(
 
   // Settings in use run from the oldest live segment's to the newest
   // The next segment's setting is not known in advance, so space falls while all four are in use even if
-  // that segment would keep the newest one.
-  assign oldest_next = (free_next == write_pointer) ? newest_next : entry[free_next[PW-1:0]].setting;
+  // that segment would keep the newest one. Every push is counted as a new setting here to keep the
+  // setting compare off the space path, which can hold space low for one extra cycle after a push.
+  setting_index_t newest_bound;
+
+  assign newest_bound = newest + {1'b0, push};
+  assign oldest_next  = (free_next == write_pointer) ? newest_bound : entry[free_next[PW-1:0]].setting;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -106,7 +110,7 @@ module report_descriptor_fifo #(
       free_pointer  <= free_next;
       newest        <= newest_next;
       newest_known  <= newest_known | push;
-      space         <= (used_next < (PW+1)'(DEPTH)) & (setting_index_t'(newest_next - oldest_next) != setting_index_t'(SETTINGS - 1));
+      space         <= (used_next < (PW+1)'(DEPTH)) & (setting_index_t'(newest_bound - oldest_next) != setting_index_t'(SETTINGS - 1));
     end
   end
 
