@@ -10,14 +10,22 @@ module array_delay_line #(
 
   assign taps[0] = data_in;
 
-  for (genvar k = 1; k <= DEPTH; k++) begin : g_tap
-    logic [WIDTH-1:0] held;
+  // Store the complement in every other stage. The library's flops have only an inverted output, so a
+  // stage that loads the complement of its neighbour needs no inverter between them.
+  logic [DEPTH:0][WIDTH-1:0] held;
 
+  assign held[0] = data_in;
+
+  for (genvar k = 1; k <= DEPTH; k++) begin : g_tap
     always_ff @(posedge clk) begin
-      held <= taps[k-1];
+      held[k] <= ~held[k-1];
     end
 
-    assign taps[k] = held;
+    if (k % 2 == 1) begin : g_odd
+      assign taps[k] = ~held[k];
+    end else begin : g_even
+      assign taps[k] = held[k];
+    end
   end
 
 endmodule
