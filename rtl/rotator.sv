@@ -50,20 +50,33 @@ module rotator #(
     .scaled   (gain_y)
   );
 
+  // Store the complement in every other stage, counted back from the result. The library's flops have
+  // only an inverted output, and an adder that takes the complements needs only its carry-in flipped, so
+  // no stage needs inverters on its inputs.
+  function automatic logic complement_stage(int stage);
+    return ((STAGES - stage) % 2) == 1;
+  endfunction
+
   always_ff @(posedge clk) begin
-    stage_x[0] <= gain_x[32:15];
-    stage_y[0] <= gain_y[32:15];
+    stage_x[0] <= complement_stage(0) ? ~gain_x[32:15] : gain_x[32:15];
+    stage_y[0] <= complement_stage(0) ? ~gain_y[32:15] : gain_y[32:15];
   end
 
   // Micro-rotations
   for (genvar i = 0; i < STAGES; i++) begin : g_stage
     logic               direction;
+    logic               sign_y;
+    logic signed [17:0] inverted_x;
+    logic signed [17:0] inverted_y;
     logic signed [17:0] shifted_x;
     logic signed [17:0] shifted_y;
 
-    assign shifted_x = stage_x[i] >>> i;
-    assign shifted_y = stage_y[i] >>> i;
-    assign direction = vectoring[i+1] ? ~stage_y[i][17] : follow[i+1];
+    assign inverted_x = ~stage_x[i];
+    assign inverted_y = ~stage_y[i];
+    assign shifted_x = inverted_x >>> i;
+    assign shifted_y = inverted_y >>> i;
+    assign sign_y = complement_stage(i) ? inverted_y[17] : stage_y[i][17];
+    assign direction = vectoring[i+1] ? ~sign_y : follow[i+1];
 
     logic [17:0] next_x;
     logic [17:0] next_y;
@@ -71,18 +84,18 @@ module rotator #(
     rotator_adder #(
       .WIDTH (18)
     ) u_adder_x (
-      .a        (stage_x[i]),
+      .a        (inverted_x),
       .b        (shifted_y ^ {18{~direction}}),
-      .carry_in (~direction),
+      .carry_in (complement_stage(i) ? ~direction : direction),
       .sum      (next_x)
     );
 
     rotator_adder #(
       .WIDTH (18)
     ) u_adder_y (
-      .a        (stage_y[i]),
+      .a        (inverted_y),
       .b        (shifted_x ^ {18{direction}}),
-      .carry_in (direction),
+      .carry_in (complement_stage(i) ? direction : ~direction),
       .sum      (next_y)
     );
 
@@ -91,7 +104,7 @@ module rotator #(
       stage_y[i+1] <= next_y;
     end
 
-    assign decision[i+1] = ~stage_y[i][17];
+    assign decision[i+1] = ~sign_y;
   end
 
   // Own decisions for followers
