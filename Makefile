@@ -21,7 +21,7 @@ RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/base
 PLACED_DEF := $(RESULTS)/3_place.odb.def
 PLACED_NETLIST := $(RESULTS)/3_place.odb.v
 EQUIV_DIR := build/eqcheck
-FLOORPLAN_CHECK := flow/check_floorplan.tcl
+FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 
 include tools/tools.mk
 
@@ -72,8 +72,7 @@ signoff-early: placed-def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 floorplan-check: placed-def
-	test -x $(FLOORPLAN_CHECK)
-	$(FLOORPLAN_CHECK) $(PLACED_DEF) $(FLOW_CONFIG)
+	tclsh $(FLOORPLAN_CHECK) $(PLACED_DEF) $(FLOW_CONFIG)
 
 # Prove the last netlist of the layout, else the synthesized one
 eqcheck: $(SYNTH_NETLIST)
