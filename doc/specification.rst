@@ -391,7 +391,9 @@ Internal interfaces
      - a matrix is presented; only in a cycle with ``issue_slot`` high
    * - ``mat_data``
      - 512
-     - element ``q = 4*row + column`` in bits ``32q+31 : 32q``, I in the upper half
+     - element ``q = 4*row + column`` in bits ``32q+31 : 32q``, I in the upper half; held unchanged
+       from its issue slot until the next issue, at least ``II`` cycles, since the array reads it in
+       place
 
 .. list-table:: Corner-turn buffer and report unit
    :header-rows: 1

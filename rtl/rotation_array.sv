@@ -48,22 +48,13 @@ module rotation_array
     end
   end
 
-  // Matrix input register
-  logic        input_clk;
+  // Read sweep-1 operands straight from the buffer's output register, which holds each matrix for II
+  // cycles from its issue slot. The schedule reads it only in those cycles, so no copy is needed here.
   logic [14:0] input_part [32];
 
-  clock_gate u_input_gate (
-    .clk         (clk),
-    .enable      (accept),
-    .test_enable (scan_en),
-    .gated_clk   (input_clk)
-  );
-
   for (genvar q = 0; q < 16; q++) begin : g_element
-    always_ff @(posedge input_clk) begin
-      input_part[2*q]   <= mat_data[32*q+31 -: 15];
-      input_part[2*q+1] <= mat_data[32*q+15 -: 15];
-    end
+    assign input_part[2*q]   = mat_data[32*q+31 -: 15];
+    assign input_part[2*q+1] = mat_data[32*q+15 -: 15];
   end
 
   // Operand sources
