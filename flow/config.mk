@@ -39,7 +39,6 @@ export PLACE_DENSITY     = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/scan_enable_release.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/place_repair.tcl
 export SCAN_CHAINS       = 16
 

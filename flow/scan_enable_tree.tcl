@@ -14,15 +14,27 @@ if {[llength $port_loads] == 1} {
   }
 }
 
-# Collect the scan enable loads with their places
+# Collect the scan enable loads with their places, looking past buffers already on the net
 set loads {}
-foreach iterm [$scan_enable_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend loads [list $iterm $x $y]
+set old_buffers {}
+set nets [list $scan_enable_net]
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend old_buffers $inst
+      lappend nets [[$inst findITerm Y] getNet]
+    } else {
+      lassign [$inst getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
   }
 }
-puts "Scan enable loads: [llength $loads]"
+puts "Scan enable loads: [llength $loads], buffers replaced: [llength $old_buffers]"
 
 # Create a buffer for a group of loads at their centre
 proc scan_enable_buffer {block master name group} {
@@ -72,19 +84,34 @@ foreach key [lsort [dict keys $bins]] {
   }
 }
 
-# Drive the leaves from trunk buffers of at most eight leaves, west to east
+# Drive the leaves through levels of trunk buffers of at most eight loads each, west to east
 set trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
-set leaves [lsort -integer -index 1 $leaves]
+set nodes $leaves
 set trunk_count 0
-for {set first 0} {$first < [llength $leaves]} {incr first 8} {
-  set group [lrange $leaves $first [expr {$first + 7}]]
-  set trunk [scan_enable_buffer $block $trunk_master "scan_en_trunk$trunk_count" $group]
-  [lindex $trunk 0] connect $scan_enable_net
-  incr trunk_count
+while {[llength $nodes] > 8} {
+  set nodes [lsort -integer -index 1 $nodes]
+  set level {}
+  for {set first 0} {$first < [llength $nodes]} {incr first 8} {
+    set group [lrange $nodes $first [expr {$first + 7}]]
+    lappend level [scan_enable_buffer $block $trunk_master "scan_en_trunk$trunk_count" $group]
+    incr trunk_count
+  }
+  set nodes $level
+}
+foreach node $nodes {
+  [lindex $node 0] connect $scan_enable_net
 }
 puts "Scan enable tree: $trunk_count trunk and $leaf_count leaf buffers"
 
-# Keep the tree from the placer's own buffering
+# Remove the buffers that the tree replaces
+foreach inst $old_buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
+# Keep the tree as built
+# scan_en is a constant in functional timing, so placement and repair would otherwise buffer or remove it freely.
 foreach inst [$block getInsts] {
   if {[string match scan_en_* [$inst getName]]} {
     $inst setDoNotTouch 1

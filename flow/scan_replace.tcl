@@ -87,6 +87,23 @@ foreach {pair count} $replaced {
 }
 puts "Scan flops: $total"
 
+# Open the clock gates in shift
+# Synthesis ties the test enable of the gates it infers low, which would stop the flops behind them during shift.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  lassign [scan_source [$test_enable getNet]] kind object
+  if {$kind eq "cell" && [regexp {^TIELO} [[$object getMaster] getName]]} {
+    $test_enable disconnect
+    $test_enable connect $scan_enable_net
+    incr opened
+  }
+}
+puts "Clock gates given scan_en: $opened"
+
 # Read the constraints again
 # Each scan flop is a new instance, so exceptions that named pins of the old flop went with it.
 read_sdc $::env(RESULTS_DIR)/1_synth.sdc
