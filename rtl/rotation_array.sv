@@ -156,7 +156,7 @@ module rotation_array
     localparam int CODE_BITS = $clog2(FOLLOW_TAPS + 1);
 
     logic [CODE_BITS-1:0] issue_code;
-    logic [CODE_BITS-1:0] follow_code [N+2];
+    logic [N+1:0][CODE_BITS-1:0] follow_code;
 
     always_comb begin
       issue_code = '0;
@@ -165,13 +165,14 @@ module rotation_array
       end
     end
 
-    assign follow_code[0] = issue_code;
-
-    for (genvar m = 1; m <= N + 1; m++) begin : g_code
-      always_ff @(posedge rotator_clk) begin
-        follow_code[m] <= follow_code[m-1];
-      end
-    end
+    array_delay_line #(
+      .WIDTH (CODE_BITS),
+      .DEPTH (N + 1)
+    ) u_code_line (
+      .clk     (rotator_clk),
+      .data_in (issue_code),
+      .taps    (follow_code)
+    );
 
     // Leader decisions per micro-rotation
     for (genvar k = 1; k <= N; k++) begin : g_follow

@@ -25,7 +25,21 @@ module rotator #(
   always_ff @(posedge clk) begin
     operand_x <= select_x;
     operand_y <= select_y;
-    vectoring <= {vectoring[STAGES-1:0], select_vectoring};
+  end
+
+  logic [STAGES+1:0][0:0] mode_line;
+
+  array_delay_line #(
+    .WIDTH (1),
+    .DEPTH (STAGES + 1)
+  ) u_mode_line (
+    .clk     (clk),
+    .data_in (select_vectoring),
+    .taps    (mode_line)
+  );
+
+  for (genvar k = 0; k <= STAGES; k++) begin : g_mode
+    assign vectoring[k] = mode_line[k+1];
   end
 
   // Decide the quadrant in the operand stage, once for each half, because it fans out to 100 gates
