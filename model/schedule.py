@@ -273,7 +273,7 @@ def schedule(ops, outputs, rotators, ii, n):
 
     def operand_ready(source):
         if source[0] != 'op':
-            return 1
+            return 0
         producer = place.get(source[1])
         if producer is None:
             return None
@@ -284,7 +284,7 @@ def schedule(ops, outputs, rotators, ii, n):
         if kind == 'zero':
             return True
         if kind == 'input':
-            return 1 <= time <= ii
+            return 0 <= time < ii
         producer_rotator, producer_time = place[source[1]]
         wait = time - producer_time - latency
         if wait < 0:
@@ -503,8 +503,8 @@ def check_source(sched, source, physical, rotator, time, name):
     if source[0] != kind and not (source[0] == 'op' and kind in ('chain', 'store')):
         return ['%s: source kind %s resolved as %s' % (name, source[0], kind)]
     if kind == 'input':
-        if not 1 <= time <= ii:
-            faults.append('%s reads the input register at %d' % (name, time))
+        if not 0 <= time < ii:
+            faults.append('%s reads the buffer output at %d' % (name, time))
         if physical[1:] != source[1:]:
             faults.append('%s: input part differs' % name)
         return faults
