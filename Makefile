@@ -61,10 +61,13 @@ floorplan place cts route finish: $(RESULTS)/1_2_yosys.v
 	$(call require,$(PNR_TOOL))
 	$(FLOW_MAKE) $@
 
+# Write the placed views afresh, since the flow makes them only when they are missing
 placed-def: place
+	rm -f $(PLACED_DEF)
 	$(FLOW_MAKE) 3_place.odb.def
 
 placed-netlist: place
+	rm -f $(PLACED_NETLIST)
 	$(FLOW_MAKE) 3_place.odb.v
 
 # Checks on the layout
