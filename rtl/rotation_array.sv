@@ -120,9 +120,15 @@ module rotation_array
       end
     end
 
-    assign select_x = (|negate_x_slot) ? -chosen_x : chosen_x;
-    assign select_y = (|negate_y_slot) ? -chosen_y : chosen_y;
-    assign select_sign[r] = select_x[17];
+    // Leave the negation of conjugated parts to the gain stage, which already negates for the quadrant
+    logic negate_x;
+    logic negate_y;
+
+    assign negate_x = |negate_x_slot;
+    assign negate_y = |negate_y_slot;
+    assign select_x = chosen_x;
+    assign select_y = chosen_y;
+    assign select_sign[r] = negate_x ? (~chosen_x[17] & (|chosen_x)) : chosen_x[17];
 
     // Mode of the operation that issues now
     logic [II-1:0] vector_slot;
@@ -196,6 +202,8 @@ module rotation_array
       .clk              (rotator_clk),
       .select_x         (select_x),
       .select_y         (select_y),
+      .select_negate_x  (negate_x),
+      .select_negate_y  (negate_y),
       .select_vectoring (|vector_slot),
       .select_quadrant  (select_quadrant),
       .follow           (follow),

@@ -5,6 +5,8 @@ module rotator #(
   input  logic               clk,
   input  logic signed [17:0] select_x,
   input  logic signed [17:0] select_y,
+  input  logic               select_negate_x,
+  input  logic               select_negate_y,
   input  logic               select_vectoring,
   input  logic               select_quadrant,
   input  logic [STAGES:1]    follow,
@@ -43,9 +45,18 @@ module rotator #(
   end
 
   // Decide the quadrant in the operand stage, once for each half, because it fans out to 100 gates
+  // The gain stage negates a part when exactly one of the quadrant and the part's conjugation asks for it.
+  logic own_quadrant;
+  logic quadrant;
+  logic quadrant_held;
+
+  assign own_quadrant = select_negate_x ? (~select_x[17] & (|select_x)) : select_x[17];
+  assign quadrant = select_vectoring ? own_quadrant : select_quadrant;
+
   always_ff @(posedge clk) begin
-    quadrant_x <= select_vectoring ? select_x[17] : select_quadrant;
-    quadrant_y <= select_vectoring ? select_x[17] : select_quadrant;
+    quadrant_x    <= quadrant ^ select_negate_x;
+    quadrant_y    <= quadrant ^ select_negate_y;
+    quadrant_held <= quadrant;
   end
 
   // Apply quadrant and gain
@@ -122,7 +133,7 @@ module rotator #(
   end
 
   // Own decisions for followers
-  assign decision[0] = operand_x[17];
+  assign decision[0] = quadrant_held;
 
   assign result_x = stage_x[STAGES];
   assign result_y = stage_y[STAGES];

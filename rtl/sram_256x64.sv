@@ -8,30 +8,35 @@ module sram_256x64 (
   output logic [63:0] rdata
 );
 
+  logic        macro_ce_n;
+  logic        macro_we_n;
+  logic [7:0]  macro_addr_n;
+  logic [63:0] macro_wdata_n;
   logic        macro_ce;
-  logic        macro_we;
-  logic [7:0]  macro_addr;
-  logic [63:0] macro_wdata;
   logic [63:0] macro_rdata;
   logic        read_done;
 
-  // Register the macro inputs
+  // Register the macro inputs as complements
+  // The library's flops have only an inverted output, so a register that holds the complement drives the
+  // macro pin without an inverter of its own.
   always_ff @(posedge clk) begin
-    macro_ce <= ce;
+    macro_ce_n <= ~ce;
     if (ce) begin
-      macro_we   <= we;
-      macro_addr <= addr;
+      macro_we_n   <= ~we;
+      macro_addr_n <= ~addr;
     end
     if (ce & we) begin
-      macro_wdata <= wdata;
+      macro_wdata_n <= ~wdata;
     end
   end
 
+  assign macro_ce = ~macro_ce_n;
+
   fakeram_256x64 u_macro (
     .rd_out  (macro_rdata),
-    .addr_in (macro_addr),
-    .we_in   (macro_we),
-    .wd_in   (macro_wdata),
+    .addr_in (~macro_addr_n),
+    .we_in   (~macro_we_n),
+    .wd_in   (~macro_wdata_n),
     .clk     (clk),
     .ce_in   (macro_ce)
   );
@@ -41,7 +46,7 @@ module sram_256x64 (
   // is unknown after every edge without ce_in, so rdata loads only after a read and holds its word
   // otherwise.
   always_ff @(posedge clk) begin
-    read_done <= macro_ce & ~macro_we;
+    read_done <= macro_ce & macro_we_n;
     if (read_done) begin
       rdata <= macro_rdata;
     end
