@@ -25,6 +25,32 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# Link ports in scan shift
+[[timing.port]]
+name = ["est_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+
+[[timing.port]]
+name = ["rpt_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+# Scan ports
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.285]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # SRAM simulation model
 [[macro]]
 name = "fakeram_256x64"
