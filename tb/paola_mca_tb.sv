@@ -1062,6 +1062,7 @@ module paola_mca_tb;
           fail($sformatf("COMMIT read in the first cycle after the register-port reset gave %h", data));
         end
         cfg_read(REG_CORE_SUBBAND, data);
+        note($sformatf("interrupted commit %s", data == 6 ? "was taken" : "was abandoned"));
         if (data == 6) begin
           expect_core_config(6, 'h0777, 'h0333, "core settings after an interrupted commit");
         end else begin
@@ -1299,6 +1300,15 @@ module paola_mca_tb;
     check_counters(0, "regs");
   endtask
 
+  // Every subband size with extreme thresholds, gaps on both links
+  task automatic test_subbands();
+    gap_percent = 15;
+    ready_mode = 1;
+    send_segments(0, segment_count - 1, 1'b1);
+    wait_records("subbands");
+    check_counters(0, "subbands");
+  endtask
+
   // Overall time limit
   task automatic run_watchdog();
     repeat (WATCHDOG_CYCLES) @(posedge clk);
@@ -1439,6 +1449,7 @@ module paola_mca_tb;
       "stalls": test_stalls();
       "framing": test_framing();
       "regs": test_regs();
+      "subbands": test_subbands();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -579,6 +579,32 @@ def plan_framing():
     return segments
 
 
+SUBBAND_SETTINGS = [
+    (0, 5, 0x0800, 0x0600),
+    (1, 7, 0x0000, 0x0000),
+    (2, 11, 0x3FFF, 0x3FFF),
+    (3, 17, 0x1A00, 0x0A00),
+    (4, 33, 0x0C80, 0x1200),
+    (5, 65, 0x0400, 0x2000),
+    (6, 129, 0x2200, 0x1C00),
+    (7, 255, 0x0800, 0x0600),
+    (8, 256, 0x1000, 0x0E00),
+    (9, 200, 0x0600, 0x0300),
+    (10, 100, 0x0800, 0x2600),
+    (11, 37, 0x1800, 0x0100),
+    (12, 3, 0x0800, 0x0600),
+    (13, 256, 0x0A00, 0x0C00),
+    (14, 1, 0x0800, 0x0600),
+    (15, 129, 0x3000, 0x3000),
+]
+
+
+def plan_subbands():
+    rng = random.Random(1111)
+    return [Segment(rayleigh_segment(rng, count), (k, rank, noise))
+            for (k, count, rank, noise) in SUBBAND_SETTINGS]
+
+
 def plan_regs():
     rng = random.Random(1010)
     return [Segment(rayleigh_segment(rng, 13))]
@@ -595,6 +621,7 @@ PLANS = {
     "stalls": plan_stalls,
     "framing": plan_framing,
     "regs": plan_regs,
+    "subbands": plan_subbands,
 }
 
 
