@@ -975,7 +975,7 @@ module paola_mca_tb;
     check_counters(field(stray, F_EPOCH), "after the second core reset");
   endtask
 
-  // Interrupt a request with a register-port reset and start again in the first cycle after it
+  // Interrupt a request with a register-port reset
   task automatic cfg_reset_pulse(input bit write, input logic [11:0] address, input logic [31:0] data,
                                  input int settle_edges);
     @(negedge cfg_clk);
