@@ -427,11 +427,10 @@ module paola_mca_tb;
         break;
       end
       if (edges == limit) begin
-        fail($sformatf("%s of %h not answered within %0d cfg_clk edges", write ? "write" : "read",
-                       address, limit));
+        fail($sformatf("access (write %b) to %h not answered within %0d cfg_clk edges", write, address, limit));
       end
       if (edges >= 400) begin
-        fail($sformatf("%s of %h never answered", write ? "write" : "read", address));
+        fail($sformatf("access (write %b) to %h never answered", write, address));
         break;
       end
     end
@@ -1062,10 +1061,11 @@ module paola_mca_tb;
           fail($sformatf("COMMIT read in the first cycle after the register-port reset gave %h", data));
         end
         cfg_read(REG_CORE_SUBBAND, data);
-        note($sformatf("interrupted commit %s", data == 6 ? "was taken" : "was abandoned"));
         if (data == 6) begin
+          note("interrupted commit was taken");
           expect_core_config(6, 'h0777, 'h0333, "core settings after an interrupted commit");
         end else begin
+          note("interrupted commit was abandoned");
           expect_core_config(steady_subband, steady_rank, steady_noise, "core settings after an interrupted commit");
         end
         commit_config(field(hold, F_SUBBAND), field(hold, F_RANK), field(hold, F_NOISE));
