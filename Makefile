@@ -26,7 +26,14 @@ FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 include tools/tools.mk
 
 .PHONY: all check sim synth floorplan place cts route finish placed-def placed-netlist \
-  signoff-bench signoff-early floorplan-check eqcheck signoff clean
+  signoff-bench signoff-early floorplan-check eqcheck signoff clean FORCE
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so a new checkout, whose files all
+# have new dates, does not redo a stage whose inputs are the same.
+STAMP_DIR := build/stamps
+stamp = @mkdir -p $(STAMP_DIR); sha256sum $(2) > $(1).new; \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
 
 all: finish
 
@@ -43,14 +50,20 @@ signoff-bench: $(DESIGN_JSON)
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILE) tools/synth.tcl
+$(STAMP_DIR)/synth.sha256: FORCE
+	$(call stamp,$@,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILE) tools/synth.tcl)
+
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha256
 	$(call require,$(SYNTH_TOOL))
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
 # Layout
-# A new netlist or SDC starts the layout over, since the flow takes both as given.
-$(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(SDC_FILE)
+# A new netlist, SDC or layout setting starts the layout over, since the flow tracks none of them.
+$(STAMP_DIR)/layout.sha256: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$@,$(SYNTH_NETLIST) $(SDC_FILE) $(FLOW_CONFIG) $(wildcard flow/*.tcl) tools/tools.mk)
+
+$(RESULTS)/1_2_yosys.v: $(STAMP_DIR)/layout.sha256
 	rm -rf $(FLOW_WORK)/results/asap7/$(TOP) $(FLOW_WORK)/logs/asap7/$(TOP) \
 	  $(FLOW_WORK)/reports/asap7/$(TOP) $(FLOW_WORK)/objects/asap7/$(TOP)
 	mkdir -p $(RESULTS)

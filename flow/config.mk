@@ -16,10 +16,10 @@ export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(LAYOUT_DIR)/analysis.tcl
 
 # Floorplan
-# The outline gives 62% with a 4:1 die by the rule of size_outline.tcl, from a netlist of 107,493 cells
-# (17,998 um2 with scan flops). It is derived again from the netlist at RTL freeze and then kept.
-export DIE_AREA          = 0 0 457.92 114.48
-export CORE_AREA         = 2.16 2.16 455.76 112.32
+# The outline gives 62% with a 4:1 die by the rule of size_outline.tcl, from a netlist of 102,473 cells
+# (17,342 um2 with scan flops). It is derived again from the netlist at RTL freeze and then kept.
+export DIE_AREA          = 0 0 453.60 113.40
+export CORE_AREA         = 2.16 2.16 451.44 111.24
 export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/scan_replace.tcl
 export IO_CONSTRAINTS    = $(LAYOUT_DIR)/pins.tcl
 export IO_PLACER_H       = M4 M6
