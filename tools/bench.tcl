@@ -23,6 +23,12 @@ foreach folder [concat [dict get $design inc] [dict get $bench inc]] {
 }
 set period_ns [dict get [lindex [dict get $design clocks] 0] period_ns]
 
+# Take the bench's time unit and precision, since the clock period is a fraction of a nanosecond
+set timescale {}
+if {[dict exists $bench timescale]} {
+  set timescale [list --timescale [dict get $bench timescale]]
+}
+
 # Run each set of plusargs
 set passed 0
 set failed 0
@@ -30,7 +36,7 @@ foreach plusargs [dict get $bench plusargs] {
   set name [string map {+ "" " " ,} $plusargs]
   set log $out_dir/$name.log
   puts "bench: running $plusargs"
-  set command [list poppy sim --threads 4 --top [dict get $bench top] {*}$includes {*}$sources \
+  set command [list poppy sim --threads 4 {*}$timescale --top [dict get $bench top] {*}$includes {*}$sources \
     {*}$plusargs +period_ns=$period_ns]
   set status [catch {exec {*}$command >& $log} message]
 
