@@ -76,7 +76,8 @@
       "+test=stalls +seed=8",
       "+test=framing +seed=9",
       "+test=regs +seed=10"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/paola_model.py",
