@@ -99,6 +99,10 @@ eqcheck: $(SYNTH_NETLIST)
 # Sign-off of the whole block
 signoff: synth finish
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) own-checks
+
+# The project's own checks, for what the sign-off command does not measure
+-include scripts/checks.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(SIM_DIR) $(FLOW_WORK) $(EQUIV_DIR)
