@@ -374,6 +374,97 @@ setup and hold on every input. The kit's simulation model ORs each written word 
 project uses its own model (``sim/fakeram_256x64.sv``), in which a write stores the word and every access
 returns the old word. The macros have no power model, and sign-off adds 1.5 mW for each.
 
+Floorplan
+---------
+
+The block is a 4:1 strip between the front-end cluster to the north and the decoder array to the south,
+with pins on the two short edges only. Estimator input and ``clk`` enter at the west; the report link,
+the register port and ``cfg_clk`` leave at the east. The scan inputs are on the west edge and the scan
+outputs on the east edge, so the chains run with the data.
+
+The outline follows from the synthesized area at 62% utilization, counted as OpenROAD counts it:
+standard cells (with scan flops and taps) plus SRAMs over the core. ``flow/size_outline.tcl`` derives it
+from the netlist. For the 102,473-cell netlist the cells come to 17,342 um2 after scan replacement and
+the SRAMs to 12,640 um2 (18 times 16.72 x 42.0 um). With the taps that gives a core of 449.28 x 109.08 um
+(404 rows of 0.27 um) inside a die of 453.60 x 113.40 um, an aspect of exactly 4:1. The outline is fixed
+at RTL freeze.
+
+.. list-table:: Strip from the west core edge
+   :header-rows: 1
+
+   * - From, um
+     - To, um
+     - Contents
+   * - 0
+     - 10
+     - estimator input registers and write-data fan-out
+   * - 10
+     - 178.5
+     - corner-turn buffer: four column pairs of SRAMs
+   * - 178.5
+     - 390
+     - rotation array, sweep groups 1 to 4 from west to east
+   * - 390
+     - 449.3
+     - report unit with the result SRAM column, register block, east pins
+
+Each buffer column holds the two SRAMs of one lane, bank 0 flush with the north core edge and bank 1
+flush with the south edge. The two columns of a pair face each other, mirrored (MY, and R0 for the
+other), across an 8 um channel that holds the wrappers' registers and room for hold buffers, so every
+SRAM pin faces a channel. The backs of neighbouring pairs stand 0.864 um apart. The middle channel of
+25 um between the north and south rows carries the write and read buses. The result SRAMs form one more
+column, R0 with pins facing west, 46 um from the east core edge. Every SRAM is placed on the site grid
+with its pins on M4 tracks. Signals cross the SRAMs on M5 to M7, since the macros block M1 to M4.
+
+Power grid
+----------
+
+M1 and M2 carry the rails. Straps on M5 (10.8 um pitch), M6 (10.8 um), M7 (21.6 um), M8 and M9 (21.6 um)
+join the rails to the top mesh, whose M9 straps are the block's supply pins. M7 is needed because M6 and
+M8 are both horizontal. Over each SRAM a macro grid of M5 straps at 4.32 um crosses the SRAM's M4 supply
+pins. The vias between M6 and M7 and between M8 and M9 use a wider cut pitch, since the default arrays
+break the kit's via spacing rules. Signals never use M8 or M9.
+
+Static IR drop must stay within 3% of the supply on each rail, with 1.5 mW for each SRAM, because the
+macros have no power model.
+
+Clock tree
+----------
+
+``clk`` runs from its west pin to a root at the middle of the strip, and the tree builder balances
+every sink from there. A trunk tapped along the strip would put the west port registers about 125 ps
+early and the east ones about 80 ps late, against the limit of 30 ps from the mean arrival for registers
+on port paths. The SRAMs' clock pins hang on the register tree, so that a macro and the flops around it
+see the same arrival. ``cfg_clk`` has its own small tree from the east pin.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Micro-rotation stage: flop, 18-bit prefix add or subtract chosen by the decision bit, flop
+     - about 400 ps of 709
+   * - Gain stage: flop, six-term signed-digit sum with the quadrant negation, 33-bit prefix add, flop
+     - the worst path in every placement, 0.8 to 8 ps of slack after placement
+   * - SRAM read: 218 ps plus 10% derate, captured next to the macro
+     - 240 ps
+   * - SRAM inputs: registered next to the macro
+     - 55 ps of hold with derate
+   * - Estimator link: a flop next to each pin
+     - 285 ps outside the block
+   * - Report link: a flop next to each output pin, ``rpt_ready`` to the output register's load enable
+     - 355 ps outside the block
+   * - Register port
+     - 4.5 ns outside the block
+   * - Crossings: two-flop synchronizer or qualified data
+     - ``set_max_delay`` of one ``clk`` period
+
+All timing is judged at SS with 5% OCV on cells and nets, 10% on the SRAMs, which have a typical view only,
+20 ps of setup uncertainty and 8 ps of hold uncertainty. Hold is also judged at FF.
+
 Internal interfaces
 -------------------
 
