@@ -435,7 +435,12 @@ module paola_mca_tb;
       end
     end
     read_data = cfg_rdata;
+
+    // Access fields need only hold until cfg_ack rises
     cfg_req <= 1'b0;
+    cfg_we <= random_below(2) == 1;
+    cfg_addr <= 12'(random_next());
+    cfg_wdata <= random_next();
 
     // Hold read data until cfg_ack falls
     edges = 0;
@@ -1068,6 +1073,14 @@ module paola_mca_tb;
           note("interrupted commit was abandoned");
           expect_core_config(steady_subband, steady_rank, steady_noise, "core settings after an interrupted commit");
         end
+
+        // Commit in the first cycle after a reset that interrupted a commit
+        note("commit in the first cycle after a register-port reset during a commit");
+        write_settings(5, 'h0555, 'h0444);
+        cfg_reset_pulse(1'b1, REG_COMMIT, 32'h1, 0);
+        cfg_handshake(1'b1, REG_COMMIT, 32'h1, 5, data);
+        wait_commit_taken("commit after the register-port reset");
+        expect_core_config(DEFAULT_SUBBAND, DEFAULT_RANK, DEFAULT_NOISE, "commit of reset values after the register-port reset");
         commit_config(field(hold, F_SUBBAND), field(hold, F_RANK), field(hold, F_NOISE));
         start_allowed = hold;
       end
@@ -1113,14 +1126,23 @@ module paola_mca_tb;
         commit_config(1, 'h0300, 'h0100);
         commit_config(3, 'h1000, 'h1800);
         note("setting writes right after a commit");
-        write_settings(field(5, F_SUBBAND), field(5, F_RANK), field(5, F_NOISE));
-        cfg_write(REG_COMMIT, 32'h1);
         write_settings(7, 'h0100, 'h2000);
+        cfg_write(REG_COMMIT, 32'h1);
+        write_settings(9, 'h0ABC, 'h0123);
         wait_commit_taken("commit followed by writes");
-        expect_core_config(field(5, F_SUBBAND), field(5, F_RANK), field(5, F_NOISE), "commit followed by writes");
-        cfg_expect(REG_SUBBAND, 7, "live SUBBAND_LOG2 after writes");
-        cfg_expect(REG_RANK, 'h0100, "live RANK_THRESHOLD after writes");
-        cfg_expect(REG_NOISE, 'h2000, "live NOISE_LOG2 after writes");
+        expect_core_config(7, 'h0100, 'h2000, "commit followed by writes");
+        cfg_expect(REG_SUBBAND, 9, "live SUBBAND_LOG2 after writes");
+        cfg_expect(REG_RANK, 'h0ABC, "live RANK_THRESHOLD after writes");
+        cfg_expect(REG_NOISE, 'h0123, "live NOISE_LOG2 after writes");
+
+        // Commit as soon as the previous one is no longer pending
+        note("commit right after the pending bit clears");
+        cfg_write(REG_COMMIT, 32'h1);
+        write_settings(field(5, F_SUBBAND), field(5, F_RANK), field(5, F_NOISE));
+        wait_commit_taken("second of two commits");
+        cfg_write(REG_COMMIT, 32'h1);
+        wait_commit_taken("commit right after another");
+        expect_core_config(field(5, F_SUBBAND), field(5, F_RANK), field(5, F_NOISE), "commit right after another");
         core_subband = field(5, F_SUBBAND);
         core_rank = field(5, F_RANK);
         core_noise = field(5, F_NOISE);
