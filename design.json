@@ -75,7 +75,9 @@
       "+test=config +seed=7",
       "+test=stalls +seed=8",
       "+test=framing +seed=9",
-      "+test=regs +seed=10"
+      "+test=regs +seed=10",
+      "+test=subbands +seed=11",
+      "+test=stalls +seed=12"
     ],
     "timescale": "1ns/1ps"
   },
