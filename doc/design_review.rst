@@ -4,7 +4,8 @@ Design review
 The plan was reviewed twice before design work by reviewers who had only the requirements and the plan,
 and who worked concrete cases through it. Every finding below held for the plan, and the design was
 changed for each. The last column names the test or run that covers it; a run that has not been made yet
-is marked as planned.
+is marked as planned. Bench runs are those of ``design.json``, and each passes in Verilator and in the
+simulator.
 
 Severity is serious where the block would give wrong results, lose data, hang or miss a binding target,
 and moderate where it would do so only in a corner case or by a small margin.
@@ -49,20 +50,21 @@ First review
      - serious
      - Followers run in lockstep with the leader where a rotator is free, the quadrant decision and the gain
        share one stage (L = N + 2), and the target is 361 cycles.
-     - Schedule report; latency measured on the RTL by the bench.
+     - Schedule report (array latency 348 cycles); latency measured on the RTL by the project's latency
+       check (357 cycles).
    * - O5
      - Row 1 of R waits up to 46 cycles across a sweep boundary and the first singular values wait 58
        cycles for the last, so full-depth chains on every output would cost 48,000 flops.
      - moderate
      - Slot-addressed stores at the group borders, sized from the schedule.
-     - Schedule storage report; first synthesis cell count.
+     - Schedule storage report (4,464 store bits); synthesis run S1.
    * - O6
      - Four sweeps leave a median 2 to 3% error on the singular values against the exact SVD, whatever
        N is.
      - moderate
      - Accuracy is specified against the floating-point result of the same four sweeps, and the floor is
        reported separately.
-     - Model accuracy report.
+     - Model accuracy run (0.84% median on sigma1 with column ordering).
    * - E1
      - A core reset during position pair 3 makes the receiver take the rest of that run as pair 0, and every
        later segment mixes two segments.
@@ -99,7 +101,8 @@ First review
      - Stitching by location toward the east edge can end a chain on a synchronizer's first stage.
      - moderate
      - The stitch script never ends a chain there.
-     - Floorplan and scan check in CI, seen to fail on a planted chain.
+     - Floorplan and scan check in CI (16 chains, none ending on a first stage), seen to fail on a
+       planted chain.
    * - E7
      - A 273-PRB carrier gives odd segment lengths, and padding tones would enter the averages.
      - moderate
@@ -109,12 +112,12 @@ First review
      - 24 rotators make about 95,000 instances and 16,500 um2, and the array slot would start at 84%.
      - serious
      - ``ROTATORS`` is set from the first synthesis, and the outline follows the real area.
-     - First synthesis report and placed utilization.
+     - Synthesis run S1 (103,869 cells at 21 rotators) and placement run P2 (61.0% placed).
    * - B2
      - Carrying long-lived values through rotators costs about 27 operations per matrix.
      - serious
      - The border stores of O5, with operations counted with any carry operations.
-     - Schedule report; workload throughput figure.
+     - Schedule report (196 operations, no carry operations); workload figure of 114.2 matrices/us.
    * - B3
      - A clock trunk tapped from west to east puts the west port registers about 125 ps early and the east
        ones about 80 ps late.
@@ -127,12 +130,13 @@ First review
      - serious
      - One rotator group per sweep, west to east, and inputs that read only their own and neighbouring
        chains, with the wire count at each cut held to 60% of the tracks.
-     - Schedule cut report; global-route congestion map (planned).
+     - Schedule cut report (716 wires at the worst cut against 2,187); global routing of the block.
    * - B5
      - The locked ceiling of 160,000 cells lets synthesis pass what one sign-off level fits here.
      - moderate
      - Synthesis stays at or below 100,000 cells.
-     - First synthesis report.
+     - Synthesis runs S1 and S3. The count is 102,473, above this ceiling, because the second review's
+       case S6 needs 21 rotators; see the README.
 
 Second review
 -------------
@@ -186,3 +190,29 @@ Second review
      - II is bounded at 10, which gives at least 101 M matrices/s for alternating 256-tone and short
        segments.
      - Bench run ``mix`` (rate checked at 100 M matrices/s).
+
+Found during design
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - diag(0.1, 0.8, 0.5, 0.3) of full scale starts the unshifted sweeps near an unstable fixed point,
+       and four fixed-point sweeps return sigma1 = 3733 instead of 6553. A nearly diagonal channel whose
+       strong antenna comes second would be badly wrong.
+     - serious
+     - The columns are ordered by L1 norm before sweep 1, in the buffer's output path (two cycles).
+     - Model accuracy run (both permuted diagonals within 0.24% of sigma1); bench run ``quadrants``.
+   * - D2
+     - The synthesized block has 102,473 cells against the plan's ceiling of 100,000, since S6 fixes
+       ``ROTATORS`` at 21.
+     - moderate
+     - Registers that drive inverters were reduced (run S3); the rest stands.
+     - Synthesis run S3.
