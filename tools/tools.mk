@@ -1,6 +1,6 @@
 # Tool commands
 
-THREADS := 4
+THREADS := 8
 
 # Check that a tool is installed
 require = @command -v $(1) >/dev/null || { echo "$(1) is not installed"; exit 1; }
@@ -22,9 +22,16 @@ PROVE = tclsh tools/eqcheck.tcl $(DESIGN_JSON)
 # results as old (-o) keeps each call from synthesizing again. DONT_USE_CELLS goes on the
 # command line because the platform sets it, and it adds the flops without a scan twin.
 PNR_TOOL := laypnr
+
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(shell command -v laypnr) \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  CTS_ARGS="$(CTS_OPTIONS)" \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+# Clock tree options
+# -max_skew keeps the tree builder from spending skew on timing, which would move the port registers
+# off the mean arrival. -max_slew at the slow corner leaves room under the typical-corner limit.
+CTS_OPTIONS := -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 60
