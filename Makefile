@@ -5,6 +5,10 @@ SHELL := /bin/bash
 DESIGN_JSON := design.json
 SDC_FILE := constraints/paola_mca.sdc
 FLOW_CONFIG := flow/config.mk
+ROUTE_CONFIG := flow/route.mk
+ROUTE_SCRIPTS := $(addprefix flow/,cts_prepare.tcl cts_repair.tcl grt_prepare.tcl grt_report.tcl \
+  stage_report.tcl final_report.tcl)
+PLACE_SCRIPTS := $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl))
 SIGNOFF_CONFIG := signoff/paola_mca.toml
 
 # Read the design description
@@ -22,11 +26,12 @@ PLACED_DEF := $(RESULTS)/3_place.odb.def
 PLACED_NETLIST := $(RESULTS)/3_place.odb.v
 EQUIV_DIR := build/eqcheck
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
+LAYOUT_REPORT := scripts/layout_report.tcl
 
 include tools/tools.mk
 
 .PHONY: all check sim synth floorplan place cts route finish placed-def placed-netlist \
-  signoff-bench signoff-early floorplan-check eqcheck signoff clean FORCE
+  signoff-bench signoff-early floorplan-check layout-report eqcheck signoff clean FORCE
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a new checkout, whose files all
@@ -59,9 +64,9 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha256
 	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
 # Layout
-# A new netlist, SDC or layout setting starts the layout over, since the flow tracks none of them.
+# A new netlist, SDC or placement setting starts the layout over, since the flow tracks none of them.
 $(STAMP_DIR)/layout.sha256: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$@,$(SYNTH_NETLIST) $(SDC_FILE) $(FLOW_CONFIG) $(wildcard flow/*.tcl) tools/tools.mk)
+	$(call stamp,$@,$(SYNTH_NETLIST) $(SDC_FILE) $(FLOW_CONFIG) $(PLACE_SCRIPTS) tools/tools.mk)
 
 $(RESULTS)/1_2_yosys.v: $(STAMP_DIR)/layout.sha256
 	rm -rf $(FLOW_WORK)/results/asap7/$(TOP) $(FLOW_WORK)/logs/asap7/$(TOP) \
@@ -70,9 +75,26 @@ $(RESULTS)/1_2_yosys.v: $(STAMP_DIR)/layout.sha256
 	cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc
 	cp $(SYNTH_NETLIST) $@
 
-floorplan place cts route finish: $(RESULTS)/1_2_yosys.v
+# A new clock tree or routing setting starts again from the placed design
+$(STAMP_DIR)/route.sha256: FORCE
+	$(call stamp,$@,$(ROUTE_CONFIG) $(ROUTE_SCRIPTS))
+
+$(RESULTS)/route.start: $(STAMP_DIR)/route.sha256 $(RESULTS)/1_2_yosys.v
+	rm -f $(RESULTS)/[456]_* $(FLOW_WORK)/logs/asap7/$(TOP)/base/[456]_* \
+	  $(FLOW_WORK)/reports/asap7/$(TOP)/base/[456]_* $(RESULTS)/route.guide
+	touch $@
+
+floorplan place: $(RESULTS)/1_2_yosys.v
 	$(call require,$(PNR_TOOL))
 	$(FLOW_MAKE) $@
+
+cts route finish: $(RESULTS)/route.start
+	$(call require,$(PNR_TOOL))
+	$(FLOW_MAKE) $@
+
+# Print the figures of each layout stage
+layout-report:
+	tclsh $(LAYOUT_REPORT) $(FLOW_WORK)/logs/asap7/$(TOP)/base $(FLOW_WORK)/reports/asap7/$(TOP)/base
 
 # Write the placed views afresh, since the flow makes them only when they are missing
 placed-def: place

@@ -8,3 +8,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# Estimate clock wires on M5
+# The platform prices them at 51 ohm/um, more than twice what the tree's routes on M4 to M7 have.
+set_wire_rc -clock -layer M5

@@ -38,6 +38,7 @@ export POST_PDN_TCL      = $(LAYOUT_DIR)/floorplan_def.tcl
 export PLACE_DENSITY     = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/place_regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/place_repair.tcl
 export SCAN_CHAINS       = 16
@@ -45,3 +46,6 @@ export SCAN_CHAINS       = 16
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree, routing and finishing
+include $(LAYOUT_DIR)/route.mk

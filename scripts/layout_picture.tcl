@@ -13,10 +13,10 @@ foreach flavor {R L SL} {
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $def_file
 
-# Draw cells, SRAMs and pins without the grid and wires
-set options {
-  {Nets/Power false} {Nets/Ground false} {{Misc/Scale bar} true}
-  {{Heat Maps/Placement Density} true}
+# Draw cells, SRAMs and pins without the grid, with the density or the signal wires
+set options {{Nets/Power false} {Nets/Ground false} {{Misc/Scale bar} true}}
+if {![info exists ::env(LAYOUT_WIRES)] || !$::env(LAYOUT_WIRES)} {
+  lappend options {{Heat Maps/Placement Density} true}
 }
 set display {}
 foreach option $options {

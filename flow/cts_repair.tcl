@@ -1,0 +1,82 @@
+# Clock tree completion and repair
+
+source [file join [file dirname [info script]] scan_nets.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# Collect the clock gates fed straight from the clk tree
+set gate_inputs {}
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {[scan_source $clock_net] ne {port clk}} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend gate_inputs [list $clock_net $x $y]
+}
+puts "Clock gates on the clk tree: [llength $gate_inputs]"
+
+# Drive each SRAM clock pin through a buffer from the input net of the nearest clock gate
+# The buffer stands in for the gate's own delay, so the SRAM sees about the arrival of the registers
+# behind that gate, which launch its inputs.
+set buffer_master [$db findMaster BUFx12f_ASAP7_75t_R]
+foreach pin $::sram_clock_pins {
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best_distance -1
+  foreach gate $gate_inputs {
+    lassign $gate net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best_distance $distance
+      set source_net $net
+    }
+  }
+  set macro_name [[$pin getInst] getName]
+  regsub -all {[^A-Za-z0-9]+} $macro_name _ stem
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$stem"]
+  set clock_net [odb::dbNet_create $block "clknet_sram_$stem"]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm Y] connect $clock_net
+  $pin connect $clock_net
+  set macro_box [[$pin getInst] getBBox]
+  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set buffer_x [expr {[$macro_box xMin] - round(3 * $dbu)}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + round(2 * $dbu)}]
+  }
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM %s clocked from %s, %.1f um away" $macro_name [$source_net getName] \
+    [expr {$best_distance / $dbu}]]
+}
+
+# Read the constraints again against the built tree
+# Port budgets count from the mean clock arrival, which only the tree gives.
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE func
+read_sdc $::env(BLOCK_SDC)
+
+# Leave scan_en free so that repair also sees the shift paths into SI
+# Each sign-off mode holds scan_en constant, so func mode alone would leave the shift paths without hold
+# repair. For the same reason sign-off never times scan_en itself, and neither does the repair.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+# Repair setup and hold, then legalize
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the stage
+set stage 4_cts
+source [file join [file dirname [info script]] stage_report.tcl]

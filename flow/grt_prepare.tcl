@@ -1,0 +1,15 @@
+# Global routing preparation
+
+# Reserve less of the upper layers than of the pin layers
+# The long buses of the corner-turn buffer run east and west through the channel between the SRAM rows
+# and over the SRAMs, where M6 is the only free horizontal layer, and the stock reserve of 25% on every
+# layer left about 240 tracks of overflow there. M2 and M3 keep the reserve for pin access.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
+
+# Aim the repairs at what extraction will read
+# The global-route estimate puts the register clocks about 30 ps further apart at the fast corner than
+# the extracted tree, so hold is padded only where it sees a clear miss. Setup at the estimator inputs
+# reads about 20 ps better here than after extraction, so setup repair keeps that much in hand.
+set ::env(HOLD_SLACK_MARGIN) -15
+set ::env(SETUP_SLACK_MARGIN) 20

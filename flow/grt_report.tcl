@@ -1,0 +1,5 @@
+# Global routing figures
+
+# Report the stage
+set stage 5_1_grt
+source [file join [file dirname [info script]] stage_report.tcl]
