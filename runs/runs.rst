@@ -58,3 +58,33 @@ area without the SRAMs.
      - not run
      - 17,342 with scan (estimate)
      - ``p2-placement.rst``
+   * - C1
+     - clock tree (five runs)
+     - 118,424
+     - -152.6 to -49.4
+     - -6.30 (run 5)
+     - +1.1 to +10.0
+     - not run
+     - not run
+     - 18,083 (run 5)
+     - ``c1-clock-tree.rst``
+   * - R1
+     - final report
+     - 121,650
+     - -22.9
+     - -1.758
+     - +6.7
+     - 9 tracks
+     - 0
+     - 18,374
+     - ``r1-routing.rst``
+   * - R2
+     - final report
+     - 116,361
+     - +21.3
+     - 0
+     - +3.0
+     - 4 tracks
+     - 0
+     - 17,975
+     - ``r1-routing.rst``
