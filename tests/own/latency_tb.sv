@@ -108,7 +108,13 @@ module latency_tb;
     for (int word = 0; word < 4; word++) begin
       est_data[32 * word +: 32] = $urandom;
     end
-    while (est_ready !== 1'b1) @(negedge clk);
+    for (int wait_cycles = 0; est_ready !== 1'b1; wait_cycles++) begin
+      if (wait_cycles == 20000) begin
+        $display("LATENCY FAIL: est_ready stayed low for 20000 cycles");
+        $finish;
+      end
+      @(negedge clk);
+    end
     @(posedge clk);
     #0.1;
     est_valid = 0;

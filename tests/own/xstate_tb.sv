@@ -109,7 +109,13 @@ module xstate_tb;
     for (int word = 0; word < 4; word++) begin
       est_data[32 * word +: 32] = $urandom;
     end
-    while (est_ready !== 1'b1) @(negedge clk);
+    for (int wait_cycles = 0; est_ready !== 1'b1; wait_cycles++) begin
+      if (wait_cycles == 2000) begin
+        $error("XSTATE FAIL: est_ready stayed low or unknown for 2000 cycles");
+        $finish;
+      end
+      @(negedge clk);
+    end
     @(posedge clk);
     #0.1;
     est_valid = 0;
@@ -129,6 +135,16 @@ module xstate_tb;
     end
   endtask
 
+  // Wait a bounded time for cfg_ack
+  task automatic wait_for_ack(logic level);
+    for (int edges = 0; edges < 50; edges++) begin
+      @(posedge cfg_clk);
+      if (cfg_ack === level) return;
+    end
+    $error("XSTATE FAIL: cfg_ack did not reach %b in 50 cfg_clk edges", level);
+    $finish;
+  endtask
+
   // Make one register access
   task automatic access(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] read_data);
     @(posedge cfg_clk);
@@ -136,10 +152,10 @@ module xstate_tb;
     cfg_we <= write;
     cfg_addr <= address;
     cfg_wdata <= data;
-    do @(posedge cfg_clk); while (cfg_ack !== 1'b1);
+    wait_for_ack(1'b1);
     read_data = cfg_rdata;
     cfg_req <= 0;
-    do @(posedge cfg_clk); while (cfg_ack !== 1'b0);
+    wait_for_ack(1'b0);
   endtask
 
   initial begin

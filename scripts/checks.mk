@@ -1,0 +1,55 @@
+# Project checks beyond sign-off
+#
+# Flat timing across a hierarchy is not checked, because the block is one flat level.
+
+-include tools/own_checks.mk
+
+OWN_DIR := build/own
+
+# Netlists and layouts under check
+# Give the routed views on the command line once they exist, for example
+# make own-checks CHECK_NETLIST=$(RESULTS)/6_final.v CHECK_DEF=$(RESULTS)/6_final.def CLOCK_LAYOUT=$(RESULTS)/6_final.odb
+CHECK_NETLIST ?= $(PLACED_NETLIST)
+CHECK_DEF ?= $(PLACED_DEF)
+FLOORPLAN_DEF ?= $(RESULTS)/2_floorplan.def
+SCAN_CHAINS_FILE ?= $(RESULTS)/scan_chains.txt
+XSTATE_NETLIST ?= $(SYNTH_NETLIST)
+CLOCK_LAYOUT ?= $(RESULTS)/4_cts.odb
+
+OWN_CHECKS := own-scan own-xstate own-area own-clocks own-latency
+
+.PHONY: own-checks $(OWN_CHECKS) own-netlist
+
+# Run every check, and fail if any failed
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL own checks:$$failed"; exit 1; fi; \
+	echo "PASS own checks"
+
+# Scan shift through every chain
+own-scan:
+	tclsh scripts/scan_shift.tcl $(CHECK_NETLIST) $(SCAN_CHAINS_FILE) $(OWN_DIR)/scan_shift
+
+# No unknown control output after reset
+own-xstate:
+	$(call require,$(SIM_TOOL))
+	$(XSTATE_SIMULATE) $(XSTATE_NETLIST) $(OWN_DIR)/xstate
+
+# Utilization, outline and SLVT share
+own-area:
+	tclsh scripts/check_area.tcl $(CHECK_DEF) $(CHECK_NETLIST) $(FLOORPLAN_DEF)
+
+# Clock skew, insertion delay and port registers at every corner
+own-clocks:
+	LAYOUT_TO_DEF="$(LAYOUT_TO_DEF)" tclsh scripts/clock_timing.tcl $(CLOCK_LAYOUT) $(OWN_DIR)/clocks
+
+# Latency from buffer read to result write
+own-latency:
+	tclsh scripts/latency.tcl $(DESIGN_JSON) $(OWN_DIR)/latency
+
+# Write the netlist of a layout DEF, for a layout whose flow wrote none
+own-netlist:
+	tclsh scripts/def_to_verilog.tcl $(CHECK_DEF) $(OWN_DIR)/$(notdir $(basename $(CHECK_DEF))).v
