@@ -25,7 +25,7 @@ if {[catch {write_cell_models $work_dir/cells [concat $kit_logic_models $kit_flo
 
 # Run from the unknown state, with the specify blocks off
 puts "Simulating $netlist from the unknown state"
-set command [list poppy sim --threads 4 --timescale 1ns/1ps -nospecify --top xstate_tb --seed 1 \
+set command [list timeout 900 poppy sim --threads 4 --timescale 1ns/1ps -nospecify --top xstate_tb --seed 1 \
   $project/tests/own/xstate_tb.sv [file normalize $netlist] $project/sim/fakeram_256x64.sv {*}$models]
 set status [catch {exec {*}$command > $work_dir/run.log 2>@1}]
 set channel [open $work_dir/run.log]
