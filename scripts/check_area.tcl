@@ -99,7 +99,7 @@ judge {abs($floorplan_percent - 62.0) <= 1.0} [format "utilization at the floorp
 # Report the layout utilization
 lassign [utilization $::env(AREA_LAYOUT_DEF)] layout_percent openroad_percent cell_area fill_area
 puts [format "Layout: %.1f um2 of cells, taps and macros, %.1f um2 of fill" $cell_area $fill_area]
-puts [format "Utilization of the layout: %.2f%% (OpenROAD reads %.2f%% with fill)" $layout_percent $openroad_percent]
+puts [format "Utilization of the layout: %.2f%% (%.2f%% by OpenROAD's own count)" $layout_percent $openroad_percent]
 
 # Check the outline against the frozen one
 set block [ord::get_db_block]

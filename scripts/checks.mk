@@ -7,14 +7,14 @@
 OWN_DIR := build/own
 
 # Netlists and layouts under check
-# Give the routed views on the command line once they exist, for example
-# make own-checks CHECK_NETLIST=$(RESULTS)/6_final.v CHECK_DEF=$(RESULTS)/6_final.def CLOCK_LAYOUT=$(RESULTS)/6_final.odb
-CHECK_NETLIST ?= $(PLACED_NETLIST)
-CHECK_DEF ?= $(PLACED_DEF)
+# Each defaults to the routed view once it exists. Give another on the command line, for example
+# make own-scan CHECK_NETLIST=build/own/3_place.odb.v
+CHECK_NETLIST ?= $(firstword $(wildcard $(RESULTS)/6_final.v) $(PLACED_NETLIST))
+CHECK_DEF ?= $(firstword $(wildcard $(RESULTS)/6_final.def) $(PLACED_DEF))
 FLOORPLAN_DEF ?= $(RESULTS)/2_floorplan.def
 SCAN_CHAINS_FILE ?= $(RESULTS)/scan_chains.txt
 XSTATE_NETLIST ?= $(SYNTH_NETLIST)
-CLOCK_LAYOUT ?= $(RESULTS)/4_cts.odb
+CLOCK_LAYOUT ?= $(firstword $(wildcard $(RESULTS)/6_final.def) $(RESULTS)/4_cts.odb)
 
 OWN_CHECKS := own-scan own-xstate own-area own-clocks own-latency
 
