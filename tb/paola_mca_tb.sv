@@ -28,6 +28,7 @@ module paola_mca_tb;
   localparam int HOLD_START = 'h08;
   localparam int STRAY = 'h10;
   localparam int BAD_FRAMING = 'h20;
+  localparam int SHORT_RESET = 'h40;
 
   // Register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -106,6 +107,7 @@ module paola_mca_tb;
   string       test_name;
   int          seed;
   real         clk_period_ns;
+  bit          clk_stopped;
   int          error_count;
   logic [31:0] random_state;
 
@@ -162,6 +164,8 @@ module paola_mca_tb;
   bit cfg_window;
   bit cfg_window_reported;
   bit cfg_idle;
+  int cfg_late_edges;
+  logic [31:0] cfg_late_data;
   bit core_reset_known;
   int core_subband;
   int core_rank;
@@ -225,8 +229,24 @@ module paola_mca_tb;
       edges = edges + 1;
       target = edges * clk_period_ns / 2.0;
       #((target - now_ns()) * 1.0ns);
-      clk = ~clk;
+
+      // A stopped clock skips its rising edges but keeps the grid, so it restarts at the same period
+      if (!clk_stopped || clk == 1'b1) begin
+        clk = ~clk;
+      end
     end
+  endtask
+
+  task automatic stop_core_clock();
+    clk_stopped = 1'b1;
+    if (clk === 1'b1) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic start_core_clock();
+    clk_stopped = 1'b0;
+    @(posedge clk);
   endtask
 
   task automatic run_cfg_clock();
@@ -436,6 +456,19 @@ module paola_mca_tb;
     end
     read_data = cfg_rdata;
 
+    // Keep the request high for a while as a write of other data, which the block must ignore
+    if (cfg_late_edges > 0) begin
+      cfg_we <= 1'b1;
+      cfg_wdata <= cfg_late_data;
+      repeat (cfg_late_edges) begin
+        @(negedge cfg_clk);
+        if (cfg_ack !== 1'b1 || (!write && cfg_rdata !== read_data)) begin
+          fail($sformatf("cfg_ack %b, cfg_rdata %h while cfg_req stayed high after the access to %h", cfg_ack,
+                         cfg_rdata, address));
+        end
+      end
+    end
+
     // Access fields need only hold until cfg_ack rises
     cfg_req <= 1'b0;
     cfg_we <= random_below(2) == 1;
@@ -495,6 +528,22 @@ module paola_mca_tb;
     end
   endtask
 
+  // Read with other data on cfg_wdata and hold cfg_req as a write of it, which must leave the register unchanged
+  task automatic read_with_data(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] data,
+                                input string what);
+    logic [31:0] value;
+    @(negedge cfg_clk);
+    cfg_late_edges = 3;
+    cfg_late_data = data;
+    cfg_handshake(1'b0, address, data, answer_limit(address), value);
+    cfg_late_edges = 0;
+    if (value !== expected) begin
+      fail($sformatf("%s: register %h reads %h with %h on cfg_wdata, expected %h", what, address, value, data,
+                     expected));
+    end
+    cfg_expect(address, expected, {what, ", read again"});
+  endtask
+
   task automatic expect_core_config(input int subband, input int rank, input int noise, input string what);
     cfg_expect(REG_CORE_SUBBAND, subband & 'hF, {what, ", CORE_SUBBAND_LOG2"});
     cfg_expect(REG_CORE_RANK, rank & 'h3FFF, {what, ", CORE_RANK_THRESHOLD"});
@@ -531,7 +580,7 @@ module paola_mca_tb;
     matrices = 0;
     records = 0;
     for (int s = 0; s < segment_count; s++) begin
-      if (field(s, F_EPOCH) == epoch) begin
+      if (field(s, F_EPOCH) == epoch && !has_flag(s, SHORT_RESET)) begin
         errors = errors + field(s, F_ERRORS);
         if (has_flag(s, COMPLETE)) begin
           segments = segments + 1;
@@ -678,11 +727,12 @@ module paola_mca_tb;
     return record_count;
   endfunction
 
+  // Segments cut by a short reset are checked by their own step
   function automatic int epoch_end_record(input int epoch);
     int last;
     last = epoch_first_record(epoch);
     for (int s = 0; s < segment_count; s++) begin
-      if (field(s, F_EPOCH) == epoch) begin
+      if (field(s, F_EPOCH) == epoch && !has_flag(s, SHORT_RESET)) begin
         last = field(s, F_FIRST_RECORD) + field(s, F_RECORDS);
       end
     end
@@ -830,15 +880,93 @@ module paola_mca_tb;
     check_counters(0, "quadrants");
   endtask
 
+  // Reset with scan_mode high, where the pins act directly
+  task automatic scan_mode_reset();
+    note("core reset in scan mode");
+    @(negedge clk);
+    scan_mode <= 1'b1;
+    rst_n <= 1'b0;
+
+    // Let the core's reset state cross into cfg_clk
+    repeat (3) @(negedge cfg_clk);
+    cfg_expect(REG_COMMIT, 32'h2, "COMMIT with rst_n low in scan mode");
+
+    // Leave scan mode with rst_n still low, then release both resets as in functional mode
+    @(negedge clk);
+    scan_mode <= 1'b0;
+    repeat (8) @(negedge clk);
+    cfg_expect(REG_COMMIT, 32'h2, "COMMIT with rst_n low after scan mode");
+    @(negedge cfg_clk);
+    cfg_rst_n <= 1'b0;
+    repeat (4) @(negedge cfg_clk);
+    cfg_rst_n <= 1'b1;
+    repeat (2) @(negedge cfg_clk);
+    @(negedge clk);
+    rst_n <= 1'b1;
+    wait_core_reset_gone();
+    cfg_expect(REG_COMMIT, 0, "COMMIT after the resets that followed scan mode");
+  endtask
+
+  // Short core reset as a stalled report link restarts
+  task automatic short_reset_trial(input int segment, input int delay);
+    int first;
+    int waited;
+    first = field(segment, F_FIRST_RECORD);
+    note($sformatf("segment %0d: short core reset %0d cycles after rpt_ready rises", segment, delay));
+
+    // Hold the link until three records wait
+    ready_mode = 3;
+    rec_next = first;
+    rec_end = first + 2;
+    word_phase = 0;
+    send_segment(segment, 1'b1);
+    link_idle();
+    waited = 0;
+    while (rpt_valid !== 1'b1) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (waited > 2000) begin
+        fail($sformatf("segment %0d: no record offered", segment));
+        return;
+      end
+    end
+    repeat (100) @(posedge clk);
+
+    // Release the link and pulse rst_n low for two edges while the third record is averaged
+    @(posedge clk);
+    ready_mode = 0;
+    repeat (delay) @(posedge clk);
+    @(negedge clk);
+    rst_n <= 1'b0;
+    repeat (2) @(posedge clk);
+    @(negedge clk);
+    rst_n <= 1'b1;
+    core_subband = DEFAULT_SUBBAND;
+    core_rank = DEFAULT_RANK;
+    core_noise = DEFAULT_NOISE;
+
+    // Expect two records, then nothing
+    repeat (100) @(posedge clk);
+    if (rec_next != rec_end || word_phase != 0) begin
+      fail($sformatf("segment %0d: %0d of 2 records taken before the short reset", segment, rec_next - first));
+    end
+    rec_next = rec_end;
+    word_phase = 0;
+    check_counters(-1, "after the short reset");
+  endtask
+
   // Core reset in mid-segment and while records are sent
   task automatic test_core_reset();
     int cut;
     int after;
     int stray;
+    int last;
+    int delay;
     bit taken;
     logic [31:0] data;
     cut = -1;
     after = -1;
+    last = -1;
     for (int s = 0; s < segment_count; s++) begin
       if (has_flag(s, RESET_INSIDE)) begin
         cut = s;
@@ -846,13 +974,17 @@ module paola_mca_tb;
       if (has_flag(s, RESET_AFTER)) begin
         after = s;
       end
+      if (!has_flag(s, SHORT_RESET)) begin
+        last = s;
+      end
     end
     stray = after + 1;
-    if (cut < 1 || after <= cut || !has_flag(stray, STRAY)) begin
+    if (cut < 1 || after <= cut || !has_flag(stray, STRAY) || last == segment_count - 1) begin
       fail("core_reset case file has no reset plan");
       return;
     end
 
+    scan_mode_reset();
     ready_mode = 0;
     send_segments(0, cut - 1, 1'b1);
 
@@ -974,9 +1106,16 @@ module paola_mca_tb;
     core_rank = field(stray + 1, F_RANK);
     core_noise = field(stray + 1, F_NOISE);
     ready_mode = 2;
-    send_segments(stray + 1, segment_count - 1, 1'b1);
+    send_segments(stray + 1, last, 1'b1);
     wait_records("after the second core reset");
     check_counters(field(stray, F_EPOCH), "after the second core reset");
+
+    // Short resets around the cycle at which the third record leaves the averaging pipeline
+    delay = 2;
+    for (int s = last + 1; s < segment_count; s++) begin
+      short_reset_trial(s, delay);
+      delay = delay + 1;
+    end
   endtask
 
   // Interrupt a request with a register-port reset
@@ -1081,6 +1220,33 @@ module paola_mca_tb;
         cfg_handshake(1'b1, REG_COMMIT, 32'h1, 5, data);
         wait_commit_taken("commit after the register-port reset");
         expect_core_config(DEFAULT_SUBBAND, DEFAULT_RANK, DEFAULT_NOISE, "commit of reset values after the register-port reset");
+
+        // Stop clk once the core has taken a commit, so its acknowledge stays high through a register-port reset
+        note("commit after a register-port reset while clk is stopped");
+        write_settings(3, 'h0A5A, 'h05A5);
+        fork
+          begin
+            cfg_reset_pulse(1'b1, REG_COMMIT, 32'h1, 1);
+          end
+          begin
+            @(posedge cfg_ack);
+            #(4ns);
+            stop_core_clock();
+          end
+        join
+
+        // The commit must wait for clk, so it has no three-edge limit here
+        fork
+          begin
+            cfg_handshake(1'b1, REG_COMMIT, 32'h1, 30, data);
+          end
+          begin
+            repeat (8) @(negedge cfg_clk);
+            start_core_clock();
+          end
+        join
+        wait_commit_taken("commit while clk was stopped");
+        expect_core_config(DEFAULT_SUBBAND, DEFAULT_RANK, DEFAULT_NOISE, "commit of reset values while clk was stopped");
         commit_config(field(hold, F_SUBBAND), field(hold, F_RANK), field(hold, F_NOISE));
         start_allowed = hold;
       end
@@ -1270,7 +1436,19 @@ module paola_mca_tb;
     cfg_expect(REG_NOISE, 32'h1555, "NOISE_LOG2 pattern");
     cfg_write(REG_RANK, 32'h0);
     cfg_expect(REG_RANK, 32'h0, "RANK_THRESHOLD zero");
+    cfg_late_edges = 3;
+    cfg_late_data = 32'h0000_1555;
     cfg_write(REG_RANK, 32'h2AAA);
+    cfg_late_edges = 0;
+    cfg_expect(REG_RANK, 32'h2AAA, "RANK_THRESHOLD after a write held with other data");
+
+    // Reads with write data
+    note("reads with write data on the port");
+    read_with_data(REG_SUBBAND, 32'h5, 32'hFFFF_FFFA, "SUBBAND_LOG2");
+    read_with_data(REG_RANK, 32'h2AAA, 32'hFFFF_D555, "RANK_THRESHOLD");
+    read_with_data(REG_NOISE, 32'h1555, 32'hFFFF_EAAA, "NOISE_LOG2");
+    read_with_data(REG_COMMIT, 32'h0, 32'hFFFF_FFFF, "COMMIT");
+    expect_core_config(DEFAULT_SUBBAND, DEFAULT_RANK, DEFAULT_NOISE, "after reads with write data");
 
     // Byte address bits 1:0
     note("byte address bits");
@@ -1382,6 +1560,7 @@ module paola_mca_tb;
 
     // Set every bench variable before the first edge
     clk = 1'b0;
+    clk_stopped = 1'b0;
     cfg_clk = 1'b0;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
@@ -1432,6 +1611,8 @@ module paola_mca_tb;
     cfg_window = 1'b0;
     cfg_window_reported = 1'b0;
     cfg_idle = 1'b0;
+    cfg_late_edges = 0;
+    cfg_late_data = '0;
     core_reset_known = 1'b0;
     core_subband = DEFAULT_SUBBAND;
     core_rank = DEFAULT_RANK;

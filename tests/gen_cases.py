@@ -27,6 +27,7 @@ RESET_AFTER = 0x04
 HOLD_START = 0x08
 STRAY = 0x10
 BAD_FRAMING = 0x20
+SHORT_RESET = 0x40
 
 
 class Segment:
@@ -422,7 +423,7 @@ def plan_quadrants():
                  outer_rank(rng, 3, FULL),
                  repeated_rows(rng, 6000),
                  [[(0, 0)] + [(clip(rng.gauss(0, 6000)), clip(rng.gauss(0, 6000)))
-                              for _ in range(3)] for _ in range(4)]]
+                              for _ in range(4)] for _ in range(4)]]
 
     return [Segment(sorted_pair),
             Segment(permutations, pairs),
@@ -436,14 +437,20 @@ def plan_core_reset():
     rng = random.Random(505)
     first = (3, 0x0700, 0x0500)
     later = (1, 0x0900, 0x0700)
-    return [Segment(rayleigh_segment(rng, 40), first),
-            Segment(rayleigh_segment(rng, 64), first),
-            Segment(rayleigh_segment(rng, 200), first, flags=RESET_INSIDE),
-            Segment(rayleigh_segment(rng, 256)),
-            Segment(rayleigh_segment(rng, 17), flags=COMPLETE | RESET_AFTER),
-            Segment(flags=STRAY, beats=stray_beats(rng, 6)),
-            Segment(rayleigh_segment(rng, 33), later),
-            Segment(rayleigh_segment(rng, 100), later)]
+    one_tone = (0, 0x0800, 0x0600)
+    segments = [Segment(rayleigh_segment(rng, 40), first),
+                Segment(rayleigh_segment(rng, 64), first),
+                Segment(rayleigh_segment(rng, 200), first, flags=RESET_INSIDE),
+                Segment(rayleigh_segment(rng, 256)),
+                Segment(rayleigh_segment(rng, 17), flags=COMPLETE | RESET_AFTER),
+                Segment(flags=STRAY, beats=stray_beats(rng, 6)),
+                Segment(rayleigh_segment(rng, 33), later),
+                Segment(rayleigh_segment(rng, 100), later)]
+
+    # Three one-tone subbands, the last cut by a short core reset
+    segments += [Segment(rayleigh_segment(rng, 3), one_tone, flags=COMPLETE | SHORT_RESET)
+                 for _ in range(4)]
+    return segments
 
 
 def plan_cfg_reset():
@@ -701,7 +708,7 @@ def build_case(name, segments, model, rng):
         table.append(pack([first_beat, len(segment_beats), first_record,
                            len(records) - first_record, count, k, rank, noise,
                            segment.flags, epoch, segment.errors, segment.group]))
-        if segment.flags & (RESET_INSIDE | RESET_AFTER):
+        if segment.flags & (RESET_INSIDE | RESET_AFTER | SHORT_RESET):
             epoch += 1
             number = 0
 
