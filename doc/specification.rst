@@ -258,6 +258,9 @@ matrices then take ``256*II + 1024`` cycles, which gives 101 M matrices/s at ``I
 against the front end's peak of 100 M. At ``II = 12`` it would be 94 M. Steady 256-tone segments run at
 141 M matrices/s, one matrix every ten cycles.
 
+The project's latency check (``make own-latency``) measures 357 cycles for every matrix, from the edge
+at which a buffer SRAM samples the read to the edge at which a result SRAM samples the write.
+
 Short segments are held by the report unit's descriptor queue of 32 segments, since a segment holds its
 descriptor from its first issue until its last record is sent. At a read-to-write latency of about 360
 cycles, 1-tone segments run at about 113 M matrices/s.
@@ -268,13 +271,13 @@ cycles, 1-tone segments run at about 113 M matrices/s.
    * - Step
      - Cycles
    * - SRAM read, capture, column ordering and transport to the array
-     - 7
+     - 5
    * - Rotation array (``ARRAY_LATENCY``)
      - 348
    * - Sort and write
      - 4
    * - Total, against 380 required and 361 planned
-     - 359
+     - 357
 
 Report unit
 -----------
