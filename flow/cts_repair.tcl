@@ -70,6 +70,16 @@ read_sdc $::env(BLOCK_SDC)
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
+# Free the scan enable tree for slew repair
+# It was fixed at placement while scan_en was a constant. Its trunk wires span up to a quarter of the
+# strip, and sign-off holds their pins to the library slew limit in every mode.
+foreach inst [$block getInsts] {
+  if {[string match scan_en_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    [[$inst findITerm Y] getNet] setDoNotTouch 0
+  }
+}
+
 # Repair setup and hold, then legalize
 estimate_parasitics -placement
 repair_timing_helper
