@@ -4,7 +4,8 @@ R1: first routed block
 The layout was taken from the clock tree of run C1 through global and detailed routing, fill and the
 final report. Run R1 routed the placed design of run P2, and the trials after it changed only global
 routing. Run R2 is the whole flow from an empty ``build/`` with the receiver region of run C1, as
-``make finish`` runs it.
+``make finish`` runs it. Run R3 repeats it from the placed design with the scan enable tree freed for
+slew repair.
 
 Global routing
 --------------
@@ -85,21 +86,57 @@ held. Cells leave out fill and taps.
      - +3.0
      - 116,361
      - 17,975
+   * - R3
+     - as R2, ``scan_en`` tree repaired for slew
+     - +16.5
+     - 0
+     - +4.9
+     - 116,383
+     - 18,033
 
-Run R2 took 5 minutes 47 seconds on 8 threads from an empty ``build/``, synthesis included. The
-detailed router needed 34 seconds and left no violation. Figures of run R2 (``make layout-report``):
+Run R2 took 5 minutes 47 seconds on 8 threads from an empty ``build/``, synthesis included, and run R3
+took 2 minutes 47 seconds from the placed design. The detailed router needed 23 to 34 seconds and left
+no violation. Figures of run R3 (``make layout-report``):
 
 .. code-block:: text
 
+   Global routing overflow: 5 gcell edges
+   Detailed routing violations: 0
    stage 6_final
-   setup slow: worst 21.3 ps, total 0.000 ns, 0 endpoints failing
-   hold fast: worst 3.0 ps, total 0.000 ns, 0 endpoints failing
-   cells 116361 (buffers and inverters 31814), area 17975 um2
-   clk at slow: 22415 registers, latency 419.8 to 477.1 ps, mean 442.2 ps
-   clk at slow: port registers at most +25.9 ps from the mean (u_rx.head[117]$_DFF_P_)
-   clk at fast: 22415 registers, latency 240.5 to 276.6 ps, mean 251.7 ps
-   clk at fast: port registers at most +20.5 ps from the mean (u_rx.head[117]$_DFF_P_)
+   setup slow: worst 16.5 ps, total 0.000 ns, 0 endpoints failing
+   hold fast: worst 4.9 ps, total 0.000 ns, 0 endpoints failing
+   cells 116383 (buffers and inverters 31788), area 18033 um2
+   clk at slow: 22415 registers, latency 419.5 to 476.7 ps, mean 441.8 ps
+   clk at slow: port registers at most +26.6 ps from the mean (u_rx.head[117]$_DFF_P_)
+   clk at fast: 22415 registers, latency 239.8 to 276.6 ps, mean 251.1 ps
+   clk at fast: port registers at most +21.2 ps from the mean (u_rx.skid[116]$_DFF_P_)
 
-The clock tree stage added 6,764 hold buffers and global routing 361. The flow's own drop analysis
-read a worst drop of 100 mV on VDD, with the flow's default activity and feed; it is not the sign-off
-figure, which uses the SRAM power and the M9 supply pins.
+The clock tree stage added 6,765 hold buffers and global routing 342. The flow's own drop analysis read
+a worst drop of 95 mV on VDD, with the flow's default activity and feed. It is not the sign-off figure,
+which uses the SRAM power and the M9 supply pins, and it was not judged here.
+
+Sign-off
+--------
+
+The sign-off groups slack and electrical were run on run R2:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 554 s
+   FAIL  electrical   7 of 13 items passed, 548 s
+         fail slew/func/SS: 51 pins over; worst scan_en_trunk66/A 0.4607 ns (at most 0.32),
+              u_report.u_descriptors.space$_DFF_P_/SE 0.3893 ns (at most 0.32)
+
+The ``scan_en`` tree was built at placement and kept fixed, so no repair buffered its long trunk wires.
+Run R3 frees it after the clock tree, and global routing's slew repair then buffered 15 nets.
+
+On run R3 both groups pass. The worst slacks in the sign-off reports are +34.4 ps of setup at SS and
++4.7 ps of hold at FF, in both modes:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 406 s
+   PASS  slack        36 of 36 items passed, 408 s
+         note: paths that touch fakeram_256x64 are estimates: the timing views are typical only
+
+Slacks on paths through the SRAMs are estimates, since their timing view is typical only.

@@ -88,3 +88,13 @@ area without the SRAMs.
      - 0
      - 17,975
      - ``r1-routing.rst``
+   * - R3
+     - final report
+     - 116,383
+     - +16.5
+     - 0
+     - +4.9
+     - 5 tracks
+     - 0
+     - 18,033
+     - ``r1-routing.rst``
