@@ -72,4 +72,6 @@ foreach inst [$block getInsts] {
   }
   puts "Clock gate [$inst getName]: [llength $keys] groups of registers"
 }
+
+# Legalize the copies
 detailed_placement
