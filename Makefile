@@ -112,6 +112,11 @@ signoff-early: placed-def
 floorplan-check: placed-def
 	tclsh $(FLOORPLAN_CHECK) $(PLACED_DEF) $(FLOW_CONFIG)
 
+# Prove the placed netlist
+eqcheck-placed: placed-netlist
+	$(call require,$(EQUIV_TOOL))
+	$(PROVE) $(PLACED_NETLIST) $(SYNTH_DIR)/hints $(EQUIV_DIR)-placed
+
 # Prove the last netlist of the layout, else the synthesized one
 eqcheck: $(SYNTH_NETLIST)
 	$(call require,$(EQUIV_TOOL))
