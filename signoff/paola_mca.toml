@@ -62,3 +62,43 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
+
+# Register-port bits that no register holds
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "the register port takes word addresses, and the interface ignores address bits 1:0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register holds more than 14 bits, and the interface ignores the write data above them"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_port.commit_req", "u_regs.u_port.read_req", "u_regs.u_core.commit_ack", "u_regs.u_core.read_ack", "core_rst_delayed"]
+reason = "the commit and read handshakes and the core's reset state each enter the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_port.shadow", "u_regs.u_port.read_index"]
+reason = "the shadow settings and the read index stay still from before the request rises until the core's acknowledge has come back, and the core loads from them only when its synchronizer shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.read_hold"]
+to = ["u_regs.u_port.cfg_rdata"]
+reason = "the read holding register stays still while the acknowledge is high, and the port loads cfg_rdata only when its synchronizer shows the acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "scan mode bypasses the reset synchronizers, so the reset pins reach the flops directly; the tester holds both resets steady while it shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset is synchronized in its own domain, on assertion and release, by a two-flop synchronizer"
