@@ -98,3 +98,13 @@ area without the SRAMs.
      - 0
      - 18,033
      - ``r1-routing.rst``
+   * - R4
+     - final report
+     - 118,047
+     - +23.9
+     - 0
+     - +1.6
+     - 4 edges
+     - 0
+     - 18,127
+     - ``r4-equivalence.rst``
