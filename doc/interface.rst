@@ -419,7 +419,7 @@ every other flip-flop has a synchronous reset. The synchronized reset is asserte
 edge of its clock at which the pin is sampled low, and released after the second edge at which it is
 sampled high. In the core, ``est_ready`` is low from the next edge on, and the rest of the core takes its
 reset values one edge after that, so that no beat is taken by logic that is about to be reset. While
-``scan_mode`` is high the pins act directly.
+``scan_mode`` is high a low reset pin resets its domain at once, without waiting for the synchronizer.
 
 .. list-table:: What each reset alone does
    :header-rows: 1

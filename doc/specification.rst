@@ -358,7 +358,10 @@ Each reset passes a two-flop synchronizer in its own domain on assertion as well
 every other flop has a synchronous reset (no ASAP7 scan flop has an asynchronous one), and an asynchronous
 edge would reach those flops, and the estimator through ``est_ready``, at any time. In the core,
 ``est_ready`` takes the synchronizer's output and the rest of the core takes it one flop later, so the link
-stops one edge before the logic behind it is reset. ``scan_mode`` bypasses both synchronizers.
+stops one edge before the logic behind it is reset. While ``scan_mode`` is high, a low reset pin acts at
+once through an OR beside each synchronizer. The OR is written out rather than as a multiplexer, because
+synthesis adds a redundant term of the pin to a multiplexer, and the crossing check then finds the raw
+reset reaching every register in functional mode.
 
 Scan is full. Every flop except the reset synchronizers' is a scan flop, and the chains are stitched by
 placement from ``scan_in`` on the west edge to ``scan_out`` on the east edge. Chains 0 to 14 hold the

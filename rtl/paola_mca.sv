@@ -60,7 +60,7 @@ module paola_mca (
     core_rst_delayed <= core_rst_sync;
   end
 
-  assign core_rst = scan_mode ? core_rst_sync : core_rst_delayed;
+  assign core_rst = core_rst_delayed | (scan_mode & ~rst_n);
 
   // Core settings and counter pulses
   logic [3:0]  core_subband_log2;

@@ -15,6 +15,8 @@ module reset_sync (
     stage2_n <= stage1_n;
   end
 
-  assign rst_out = scan_mode ? ~rst_n_in : ~stage2_n;
+  // Let a low pin reset at once in scan mode. An OR rather than a multiplexer keeps every path from the
+  // pin behind scan_mode, where synthesis would add a redundant term of the pin to a multiplexer.
+  assign rst_out = ~stage2_n | (scan_mode & ~rst_n_in);
 
 endmodule
