@@ -108,3 +108,23 @@ area without the SRAMs.
      - 0
      - 18,127
      - ``r4-equivalence.rst``
+   * - X1
+     - crossing and structure checks
+     - 120,544
+     - +26.5
+     - 0
+     - +0.3
+     - 4 edges
+     - 0
+     - 18,297
+     - ``x1-reset-bypass.rst``
+   * - F1
+     - RTL freeze
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``f1-rtl-freeze.rst``
