@@ -425,8 +425,10 @@ with its pins on M4 tracks. Signals cross the SRAMs on M5 to M7, since the macro
 Power grid
 ----------
 
-M1 and M2 carry the rails. Straps on M5 (10.8 um pitch), M6 (10.8 um), M7 (21.6 um), M8 and M9 (21.6 um)
-join the rails to the top mesh, whose M9 straps are the block's supply pins. M7 is needed because M6 and
+M1 and M2 carry the rails. Straps on M5 and M6 (5.4 um pitch) and on M7, M8 and M9 (10.8 um) join the
+rails to the top mesh, whose M9 straps are the block's supply pins. At the first pitches (10.8 um and
+21.6 um) the static drop was 3.1% on VDD and 3.3% on VSS at 176 mW, worst in the rows along the north and
+south edges; at these it is 1.0% (7.1 mV at 178 mW). M7 is needed because M6 and
 M8 are both horizontal. Over each SRAM a macro grid of M5 straps at 4.32 um crosses the SRAM's M4 supply
 pins. The vias between M6 and M7 and between M8 and M9 use a wider cut pitch, since the default arrays
 break the kit's via spacing rules. Signals never use M8 or M9.

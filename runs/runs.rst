@@ -128,3 +128,23 @@ area without the SRAMs.
      -
      -
      - ``f1-rtl-freeze.rst``
+   * - S4
+     - whole sign-off run on R3
+     - 116,383
+     - +34.4 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - 5 edges
+     - 0
+     - 18,036
+     - ``s4-whole-signoff.rst``
+   * - I1
+     - final report, denser grid
+     - 118,277
+     - +27.8
+     - 0
+     - +6.0
+     - 6 edges
+     - 0
+     - 18,125
+     - ``i1-ir-drop.rst``
