@@ -439,11 +439,17 @@ macros have no power model.
 Clock tree
 ----------
 
-``clk`` runs from its west pin to a root at the middle of the strip, and the tree builder balances
-every sink from there. A trunk tapped along the strip would put the west port registers about 125 ps
-early and the east ones about 80 ps late, against the limit of 30 ps from the mean arrival for registers
-on port paths. The SRAMs' clock pins hang on the register tree, so that a macro and the flops around it
-see the same arrival. ``cfg_clk`` has its own small tree from the east pin.
+``clk`` enters at the west pin, and the tree builder balances every register and SRAM clock pin from
+there, with a skew bound of 30 ps and a slew aim of 60 ps. A trunk tapped along the strip would put the
+west port registers about 125 ps early and the east ones about 80 ps late, against the limit of 30 ps
+from the mean arrival for registers on port paths. The balanced tree keeps them within 16 to 27 ps of
+the mean at every corner (runs R2 to R4). The plan's root at the middle of the strip was not placed by
+hand, since the balanced tree already meets the limit.
+
+The SRAMs' clock pins hang on the register tree, so that a macro and the flops around it see the same
+arrival. Their pins are taken off the clock net before the tree is built, which would otherwise give the
+SRAMs a macro tree of their own, and each is then driven by its own buffer from the input net of the
+nearest clock gate. ``cfg_clk`` has its own small tree from the east pin.
 
 Timing budgets
 --------------
