@@ -59,3 +59,8 @@ output_ns = [0.0, 4.5]
 [[goal]]
 figure = "bench_matrices_per_us"
 min = 100.0
+
+# Outline fixed at RTL freeze: 453.60 x 113.40 um die
+[[goal]]
+figure = "die_area_um2"
+max = 51439.0
