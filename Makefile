@@ -31,7 +31,7 @@ LAYOUT_REPORT := scripts/layout_report.tcl
 include tools/tools.mk
 
 .PHONY: all check sim synth floorplan place cts route finish placed-def placed-netlist \
-  signoff-bench signoff-early floorplan-check layout-report eqcheck signoff clean FORCE
+  signoff-bench signoff-early floorplan-check layout-report eqcheck signoff proof clean FORCE
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a new checkout, whose files all
@@ -50,7 +50,7 @@ sim: $(DESIGN_JSON)
 	$(SIMULATE)
 
 signoff-bench: $(DESIGN_JSON)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -107,7 +107,7 @@ placed-netlist: place
 
 # Checks on the layout
 signoff-early: placed-def
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
 floorplan-check: placed-def
 	tclsh $(FLOORPLAN_CHECK) $(PLACED_DEF) $(FLOW_CONFIG)
@@ -130,6 +130,13 @@ signoff: synth finish
 
 # The project's own checks, for what the sign-off command does not measure
 -include scripts/checks.mk
+
+# Proof that the issue lock never blocks an issue
+# The proof of the array's slot ring must pass, and the one with a free slot input must fail.
+proof:
+	$(call require,sby)
+	rm -rf build/proof && mkdir -p build/proof
+	cd tests/proof && sby -f issue_lock.sby --prefix $(abspath build/proof)/issue_lock
 
 clean:
 	rm -rf $(SYNTH_DIR) $(SIM_DIR) $(FLOW_WORK) $(EQUIV_DIR)

@@ -148,3 +148,13 @@ area without the SRAMs.
      - 0
      - 18,125
      - ``i1-ir-drop.rst``
+   * - M1
+     - proof of the surviving mutant
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``m1-issue-lock-proof.rst``
