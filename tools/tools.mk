@@ -35,3 +35,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # -max_skew keeps the tree builder from spending skew on timing, which would move the port registers
 # off the mean arrival. -max_slew at the slow corner leaves room under the typical-corner limit.
 CTS_OPTIONS := -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 60
+
+# Hand-off views
+# The router writes them, since OpenROAD cannot read the router's databases.
+VIEW_TOOL := laypnr
+VIEW_SHELL = laypnr -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
