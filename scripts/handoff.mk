@@ -1,0 +1,139 @@
+# Hand-off views
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_LOGS = $(HANDOFF_DIR)/logs
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_THREADS := 4
+HANDOFF_SCRIPTS := scripts/handoff_load.tcl scripts/handoff_libraries.tcl
+
+# Databases
+# The views come from the ECO's database once it exists. The signed-off copies always come from the
+# frozen design.
+FROZEN_DB := $(RESULTS)/6_final.odb
+FROZEN_DEF := $(RESULTS)/6_final.def
+ECO_DB := $(firstword $(wildcard build/eco/$(TOP)_eco.odb build/eco/$(TOP)_eco.def))
+HANDOFF_DB ?= $(firstword $(ECO_DB) $(FROZEN_DB))
+HANDOFF_GDS ?= $(basename $(HANDOFF_DB)).gds
+
+# Kit
+# The kit update writes its Liberty and extraction rules under build/kit. Without it, the installed
+# platform's files are used.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_DIR := build/kit
+-include $(KIT_DIR)/kit.mk
+
+stock_lib_dir := $(PLATFORM_DIR)/lib/NLDM
+stock_libraries = $(foreach vt,RVT LVT SLVT,$(addprefix $(stock_lib_dir)/asap7sc7p5t_, \
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) $(stock_lib_dir)/fakeram_256x64.lib
+
+# Take a corner's files of the update by the corner in their names, and the SRAM view, which has one corner only
+KIT_LIBRARIES := $(wildcard $(KIT_DIR)/lib/*.lib)
+kit_libraries = $(filter %_$(1)_%,$(KIT_LIBRARIES)) \
+  $(firstword $(filter %fakeram_256x64.lib,$(KIT_LIBRARIES)) $(stock_lib_dir)/fakeram_256x64.lib)
+
+ifneq ($(wildcard $(KIT_DIR)),)
+  HANDOFF_LIBS_SS ?= $(call kit_libraries,SS)
+  HANDOFF_LIBS_TT ?= $(call kit_libraries,TT)
+  HANDOFF_LIBS_FF ?= $(call kit_libraries,FF)
+  EXTRACTION_RULES ?= $(KIT_DIR)/rcx_patterns.rules
+else
+  HANDOFF_LIBS_SS ?= $(call stock_libraries,SS)
+  HANDOFF_LIBS_TT ?= $(call stock_libraries,TT)
+  HANDOFF_LIBS_FF ?= $(call stock_libraries,FF)
+  EXTRACTION_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+endif
+
+# Model of the extraction rules for each corner
+# The installed rules hold one model, so every corner's SPEF comes from model 0.
+EXTRACTION_MODEL_SS ?= 0
+EXTRACTION_MODEL_TT ?= 0
+EXTRACTION_MODEL_FF ?= 0
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _pins.csv _signoff.odb _signoff.def \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_VIEWS)
+	@echo "handoff: views of $(HANDOFF_DB) in $(HANDOFF_DIR)"
+
+# Start over when the database or the kit changes
+$(STAMP_DIR)/handoff.sha256: FORCE
+	@test -f $(HANDOFF_DB) || { echo "handoff: $(HANDOFF_DB) is missing"; exit 1; }
+	@test -f $(HANDOFF_GDS) || { echo "handoff: $(HANDOFF_GDS) is missing"; exit 1; }
+	$(call stamp,$@,$(HANDOFF_DB) $(HANDOFF_GDS) $(SDC_FILE) $(EXTRACTION_RULES) \
+	  $(sort $(HANDOFF_LIBS_SS) $(HANDOFF_LIBS_TT) $(HANDOFF_LIBS_FF)))
+
+# Run a view script in a session of its own
+# $(1) script, $(2) further variables
+view_session = @echo "handoff: writing $@"; mkdir -p $(HANDOFF_LOGS); start=$$SECONDS; \
+  env PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_TOP=$(TOP) HANDOFF_OUT=$@ $(2) \
+  $(VIEW_SHELL) $(1) > $(HANDOFF_LOGS)/$(notdir $@).log 2>&1 \
+  || { rm -f $@; tail -n 20 $(HANDOFF_LOGS)/$(notdir $@).log; echo "handoff: $@ FAILED"; exit 1; }; \
+  test -s $@ || { echo "handoff: $@ was not written"; exit 1; }; \
+  echo "handoff: wrote $@ in $$((SECONDS - start)) s"
+
+# Read a view back in a session of its own, and remove it unless it passes
+# $(1) script, $(2) further variables
+read_back = @log=$(HANDOFF_LOGS)/$(notdir $@).read.log; \
+  env PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_TOP=$(TOP) $(2) $(VIEW_SHELL) $(1) > $$log 2>&1; status=$$?; \
+  grep -E '^(Abstract|Clocks|PASS|FAIL)' $$log; \
+  grep -q '^PASS' $$log && [ $$status -eq 0 ] || { rm -f $@; echo "handoff: $@ does not read back (log $$log)"; exit 1; }
+
+# Copies
+$(HANDOFF_DIR)/$(TOP).gds: $(STAMP_DIR)/handoff.sha256
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_GDS) $@
+
+$(HANDOFF_DIR)/$(TOP)_signoff.odb: $(FROZEN_DB)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP)_signoff.def: $(FROZEN_DEF)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# Parasitics, one corner a session
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(STAMP_DIR)/handoff.sha256 scripts/handoff_spef.tcl $(HANDOFF_SCRIPTS)
+	$(call require,$(VIEW_TOOL))
+	$(call view_session,scripts/handoff_spef.tcl,HANDOFF_CORNER=$* \
+	  EXTRACTION_RULES=$(abspath $(EXTRACTION_RULES)) EXTRACTION_MODEL=$(EXTRACTION_MODEL_$*))
+
+# Constraints, one mode a session, with every corner loaded, then read back on the netlist alone
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
+    $(HANDOFF_DIR)/$(TOP).v $(SDC_FILE) scripts/handoff_sdc.tcl scripts/handoff_sdc_read.tcl $(HANDOFF_SCRIPTS)
+	$(call require,$(VIEW_TOOL))
+	$(call view_session,scripts/handoff_sdc.tcl,HANDOFF_MODE=$* HANDOFF_SDC=$(abspath $(SDC_FILE)) \
+	  HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(HANDOFF_LIBS_$(corner))" \
+	    HANDOFF_SPEF_$(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).spef))
+	$(call read_back,scripts/handoff_sdc_read.tcl,HANDOFF_SDC=$@ HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
+	  HANDOFF_LIBS="$(HANDOFF_LIBS_SS)")
+
+# Timing models of the func mode, one corner a session
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/$(TOP)_func.sdc scripts/handoff_liberty.tcl $(HANDOFF_SCRIPTS)
+	$(call require,$(VIEW_TOOL))
+	$(call view_session,scripts/handoff_liberty.tcl,HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef HANDOFF_SDC=$(HANDOFF_DIR)/$(TOP)_func.sdc \
+	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/$(TOP)_$*_model.sdc)
+
+# Pin order
+$(HANDOFF_DIR)/$(TOP)_pins.csv: $(STAMP_DIR)/handoff.sha256 scripts/handoff_pins.tcl $(HANDOFF_SCRIPTS)
+	$(call require,$(VIEW_TOOL))
+	$(call view_session,scripts/handoff_pins.tcl)
+
+# Abstract, then read it back
+$(HANDOFF_DIR)/$(TOP).lef: $(STAMP_DIR)/handoff.sha256 $(HANDOFF_DIR)/$(TOP)_pins.csv scripts/handoff_lef.tcl \
+    scripts/handoff_lef_read.tcl $(HANDOFF_SCRIPTS)
+	$(call require,$(VIEW_TOOL))
+	$(call view_session,scripts/handoff_lef.tcl)
+	$(call read_back,scripts/handoff_lef_read.tcl,HANDOFF_LEF=$@ HANDOFF_PINS=$(HANDOFF_DIR)/$(TOP)_pins.csv)
+
+# Netlist
+$(HANDOFF_DIR)/$(TOP).v: $(STAMP_DIR)/handoff.sha256 scripts/handoff_netlist.tcl $(HANDOFF_SCRIPTS)
+	$(call require,$(VIEW_TOOL))
+	$(call view_session,scripts/handoff_netlist.tcl)
+

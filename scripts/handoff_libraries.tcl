@@ -1,0 +1,13 @@
+# Libraries of a corner
+
+# Read the standard cells first, since the first library sets the time unit (ps) and the SRAM view is in ns.
+proc read_corner_libraries {files {corner ""}} {
+  set ordered [concat [lsearch -all -inline -not $files *fakeram*] [lsearch -all -inline $files *fakeram*]]
+  foreach file $ordered {
+    if {$corner eq ""} {
+      read_liberty $file
+    } else {
+      read_liberty -corner $corner $file
+    }
+  }
+}
