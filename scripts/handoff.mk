@@ -5,6 +5,7 @@ HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
+HANDOFF_CLOCKS := clk cfg_clk
 HANDOFF_THREADS := 4
 HANDOFF_SCRIPTS := scripts/handoff_load.tcl scripts/handoff_libraries.tcl
 
@@ -55,7 +56,7 @@ EXTRACTION_MODEL_FF ?= 0
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _pins.csv _signoff.odb _signoff.def \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
-.PHONY: handoff
+.PHONY: handoff handoff-check
 
 handoff: $(HANDOFF_VIEWS)
 	@echo "handoff: views of $(HANDOFF_DB) in $(HANDOFF_DIR)"
@@ -137,3 +138,6 @@ $(HANDOFF_DIR)/$(TOP).v: $(STAMP_DIR)/handoff.sha256 scripts/handoff_netlist.tcl
 	$(call require,$(VIEW_TOOL))
 	$(call view_session,scripts/handoff_netlist.tcl)
 
+# Agreement of the views
+handoff-check:
+	tclsh scripts/handoff_check.tcl $(HANDOFF_DIR) $(TOP) "$(HANDOFF_CORNERS)" "$(HANDOFF_MODES)" "$(HANDOFF_CLOCKS)"
