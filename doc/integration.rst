@@ -1,0 +1,452 @@
+Paola-MCA integration
+=====================
+
+Paola-MCA is delivered as one flat ASAP7 hard block of 453.60 x 113.40 um, a 4:1 strip meant to lie
+between the front-end cluster to the north and the decoder array to the south. Every signal pin is on
+one of the two short edges. The estimator link, ``clk``, the resets and the scan inputs enter on the west
+edge, and the report link, the register port, ``cfg_clk`` and the scan outputs are on the east edge. The
+block runs on ``clk`` at 709 ps and on ``cfg_clk`` at 10 ns, asynchronous to each other, and takes its
+supply on M9.
+
+The behaviour of the ports is given in the interface description, and the workings of the block in the
+specification. Unless a figure names another run, it comes from the views of the routed layout of run
+I1 (118,277 cells, 18 ``fakeram_256x64``), written with ``make handoff``.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff/``, and ``make handoff-check`` checks that they
+agree with each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Use
+   * - Layout
+     - ``paola_mca.gds``
+     - the routed and merged layout, with the cells' and SRAMs' layouts in it
+   * - Abstract
+     - ``paola_mca.lef``
+     - placement and routing of the chip
+   * - Netlist
+     - ``paola_mca.v``
+     - flat routed netlist without taps, fillers and decaps
+   * - Timing models
+     - ``paola_mca_SS.lib``, ``paola_mca_TT.lib``, ``paola_mca_FF.lib``
+     - chip timing in the functional mode, one corner each
+   * - Parasitics
+     - ``paola_mca_SS.spef``, ``paola_mca_TT.spef``, ``paola_mca_FF.spef``
+     - flat timing of the chip with the block's netlist
+   * - Constraints
+     - ``paola_mca_func.sdc``, ``paola_mca_shift.sdc``
+     - the block's own constraints for each mode, with no variable or sourced file
+   * - Pin list
+     - ``paola_mca_pins.csv``
+     - every signal pin with its edge, offset and layer
+   * - Frozen design
+     - ``paola_mca_signoff.odb``, ``paola_mca_signoff.def``
+     - copies of the routed database of the frozen design and its DEF
+
+The views are written from the database named by the make variable ``HANDOFF_DB``. It is the ECO's
+database once that exists (``build/eco/paola_mca_eco.odb`` or ``.def``) and the frozen design's routed
+database until then. The layout view is the GDS beside that database (``HANDOFF_GDS``). The two copies
+always come from the frozen design.
+
+Outline and pins
+----------------
+
+The outline is a rectangle from (0, 0) to (453.60, 113.40) um, and the core lies 2.16 um inside it on
+every side. The abstract is of class ``BLOCK``. Offsets below are
+the centres of the pins, counted northward from the south-west corner of the outline. All pins lie on
+the horizontal layers M4 and M6, and each is 0.084 um deep on M4 and 0.069 um deep on M6.
+
+.. list-table:: West edge, 153 pins
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Offset, um
+     - Layers
+   * - ``scan_in[15:0]``
+     - 16
+     - 2.988 to 101.136
+     - 9 on M4, 7 on M6
+   * - ``est_data[127:0]``
+     - 128
+     - 44.748 to 105.516
+     - 76 on M4, 52 on M6
+   * - ``scan_en``
+     - 1
+     - 60.588
+     - M4
+   * - ``rst_n``
+     - 1
+     - 66.252
+     - M4
+   * - ``clk``
+     - 1
+     - 71.440
+     - M6
+   * - ``scan_mode``
+     - 1
+     - 87.184
+     - M6
+   * - ``est_one``
+     - 1
+     - 107.148
+     - M4
+   * - ``est_start``
+     - 1
+     - 107.536
+     - M6
+   * - ``est_last``
+     - 1
+     - 108.492
+     - M4
+   * - ``est_ready``
+     - 1
+     - 108.944
+     - M6
+   * - ``est_valid``
+     - 1
+     - 110.224
+     - M6
+
+.. list-table:: East edge, 164 pins
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Offset, um
+     - Layers
+   * - ``cfg_addr[11:0]``
+     - 12
+     - 0.780 to 111.376
+     - 6 on M4, 6 on M6
+   * - ``cfg_wdata[31:0]``
+     - 32
+     - 0.972 to 112.620
+     - 20 on M4, 12 on M6
+   * - ``scan_out[15:0]``
+     - 16
+     - 14.316 to 111.632
+     - 9 on M4, 7 on M6
+   * - ``rpt_data[63:0]``
+     - 64
+     - 70.764 to 95.532
+     - 45 on M4, 19 on M6
+   * - ``rpt_valid``
+     - 1
+     - 96.012
+     - M4
+   * - ``rpt_ready``
+     - 1
+     - 96.492
+     - M4
+   * - ``rpt_last``
+     - 1
+     - 96.588
+     - M4
+   * - ``cfg_clk``
+     - 1
+     - 101.904
+     - M6
+   * - ``cfg_ack``
+     - 1
+     - 103.692
+     - M4
+   * - ``cfg_rst_n``
+     - 1
+     - 106.128
+     - M6
+   * - ``cfg_rdata[31:0]``
+     - 32
+     - 107.052 to 111.504
+     - 19 on M4, 13 on M6
+   * - ``cfg_we``
+     - 1
+     - 107.724
+     - M4
+   * - ``cfg_req``
+     - 1
+     - 111.564
+     - M4
+
+The bits of a bus are not in bit order along the edge, and buses interleave (scan pins sit between the
+``est_data`` bits, for example). Take the order of each bit from the pin list. The 20 register-port
+inputs that the block does not read (``cfg_addr[1:0]`` and ``cfg_wdata[31:14]``) were placed at the two
+ends of the east edge, below 1.5 um and above 112 um. You can tie them or leave them to your logic.
+
+Clocks
+------
+
+``clk`` enters at the west edge and feeds one balanced tree for every register and SRAM of the core.
+``cfg_clk`` enters at the east edge and feeds its own small tree for the register port. The block has no
+clock output and no generated clock.
+
+The block's own clock check (``make own-clocks``) on the routed layout of run I1 gave these arrivals at
+the registers, from the clock pin, midway between the early and late derated times. It estimates wires
+from the placement. The timing models carry the insertion delay from the extracted parasitics as their
+``min_clock_tree_path`` and ``max_clock_tree_path``, with the early and late derates. Those are the
+latencies that your timer sees. The model's figures below are for a rising edge that arrives with no
+slew. They grow with the slew at the clock pin, by 71 ps at SS for a slew of 318 ps.
+
+.. list-table:: Insertion delay, ps
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Own check, mean (range)
+     - Skew
+     - Port registers from the mean
+     - Timing model, min to max
+   * - ``clk``
+     - SS
+     - 544.8 (525.4 to 562.2)
+     - 36.7
+     - 14.1
+     - 420.2 to 503.5
+   * - ``clk``
+     - TT
+     - 409.0 (396.2 to 424.6)
+     - 28.4
+     - 15.6
+     - 313.9 to 374.5
+   * - ``clk``
+     - FF
+     - 329.2 (319.8 to 346.1)
+     - 26.3
+     - 16.9
+     - 252.0 to 299.7
+   * - ``cfg_clk``
+     - SS
+     - 488.6 (481.4 to 501.7)
+     - 20.3
+     - 13.2
+     - 323.6 to 357.6
+   * - ``cfg_clk``
+     - TT
+     - 382.2 (372.1 to 399.9)
+     - 27.9
+     - 17.8
+     - 249.7 to 271.3
+   * - ``cfg_clk``
+     - FF
+     - 315.5 (303.8 to 336.0)
+     - 32.1
+     - 20.5
+     - 203.4 to 222.5
+
+Balance your tree to the model's latency, not to the clock pin. The registers on port paths lie within
+30 ps of the mean arrival at every corner (the sign-off limit), so the port budgets below hold for every
+port register once your launch and capture are balanced to that mean.
+
+Port budgets
+------------
+
+Each budget is the time that the block leaves to the logic outside it. It counts from the mean arrival
+of the port's clock at the block's registers, not from the clock pin. In the constraints this is the
+``-reference_pin`` of each ``set_input_delay`` and ``set_output_delay``, a register whose arrival is
+nearest the mean at every corner (``u_buffer.bank_setting[1][10]`` for ``clk`` and
+``u_regs.u_port.word_q[6]`` for ``cfg_clk`` in the views of run I1). The budgets assume a
+``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each output. Sign-off run S4 met them in both modes
+at SS, TT and FF on the layout of run R3. On the layout of run I1 the layout flow's final report met
+setup at SS (+27.8 ps) and hold at FF (+6.0 ps), and the sign-off run on it is pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Mode
+     - Outside the block, input and output, ps
+     - Least outside delay, ps
+   * - ``est_*``
+     - ``clk``
+     - func
+     - 285 of 709
+     - 0
+   * - ``rpt_*``
+     - ``clk``
+     - func
+     - 355 of 709
+     - 0
+   * - ``cfg_*`` (but ``cfg_clk`` and ``cfg_rst_n``)
+     - ``cfg_clk``
+     - both
+     - 4,500 of 10,000
+     - 0
+   * - ``scan_en``, ``scan_mode``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - func
+     - 285 in, 355 out
+     - 0
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``cfg_clk``
+     - func
+     - 285 in, 355 out
+     - 0
+   * - every scan port
+     - its chain's clock
+     - shift
+     - 4,000 of 10,000
+     - 0
+
+Every link input lands on a flop next to its pin and every link output leaves one, except that
+``rpt_ready`` drives the load enable of the report link's output registers. A least outside delay of 0 means that the block meets hold
+against a zero delay outside, with 8 ps of hold uncertainty. In shift mode ``clk`` runs at 10 ns.
+
+Resets
+------
+
+``rst_n`` resets the core and ``cfg_rst_n`` the register port. Both are active low and may be asserted
+and released at any time, because each is synchronized in its own domain by two flops on assertion and
+on release. What each reset does is in the interface description, section Resets.
+
+Their constraint is a ``set_max_delay`` of 709 ps from the pin to the first flop, without clock latency,
+and no hold check. Your reset source therefore needs no timing against ``clk`` or ``cfg_clk``.
+
+While ``scan_mode`` is high, a low reset pin resets its domain at once, without the synchronizer, and
+reaches every register directly. The tester must hold both resets steady while it shifts.
+
+Scan
+----
+
+The block has full scan in 16 chains, stitched from ``scan_in`` on the west edge to ``scan_out`` on the
+east edge. ``scan_en`` selects shift and opens every clock gate, and ``scan_mode`` bypasses the reset
+synchronizers. Both must be held low in functional operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each
+   * - 0 to 14
+     - ``clk``
+     - 1,493
+   * - 15
+     - ``cfg_clk``
+     - 136
+
+The ASAP7 scan flop has an inverting output, so each chain of odd length ends in an inverter, and every
+chain passes a bit from ``scan_in`` to ``scan_out`` unchanged. The order of the flops in each chain is in
+the scan chain list that the layout writes beside its database (``scan_chains.txt``). No chain ends on
+the first stage of a synchronizer.
+
+Supply
+------
+
+The block has one supply, VDD and VSS. Its pins are the M9 straps of its power grid, which run from
+south to north across the core (y from 2.151 to 111.249 um). Each strap is 1.6 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Left edge of strap k, um
+   * - VDD
+     - 41
+     - 7.96 + 10.8 k, k = 0 to 40
+   * - VSS
+     - 42
+     - 5.36 + 10.8 k, k = 0 to 41
+
+Connect every strap from above, through V9. The block has no ring and no pin on a lower layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - IR run I1
+     - Final sign-off run
+   * - Power at TT, bench workload, 1.5 mW for each SRAM
+     - 178.5 mW
+     - **pending**
+   * - Current at 0.70 V
+     - about 255 mA (178.5 mW at 0.70 V)
+     - **pending**
+   * - Static drop inside the block, worst rail
+     - 1.01% (7.1 mV)
+     - **pending**
+
+The block's own drop was computed with ideal supplies on every one of its M9 pin shapes, against a limit
+of 3% on each rail. The drop in your grid and bumps comes on top of it, so you must feed the M9 straps
+densely (the specification, section Power grid, gives the block's grid).
+
+Routing over the block
+----------------------
+
+Signals use M1 to M7 over the whole core, and M8 and M9 carry only the power grid. The abstract blocks
+every layer from M1 to M9 over the whole outline, apart from the pins, so you cannot route across the
+block on any layer. Connections between the northern and southern neighbours must go around the short
+edges.
+
+M8 and M9 hold straps 1.6 um wide every 10.8 um for each net, so on M9 a gap of 6.6 um is left between
+each VDD and VSS pair. Routing there would need an abstract that keeps the gaps open and a new check of
+the block's timing and drop under the wires. Neither was made.
+
+How the views were made
+-----------------------
+
+Each view was written in a layout session of its own, with OpenROAD's commands, from the hand-off
+database. The timing models and parasitics take their Liberty and extraction rules from make variables
+(``HANDOFF_LIBS_SS``, ``HANDOFF_LIBS_TT``, ``HANDOFF_LIBS_FF``, ``EXTRACTION_RULES``,
+``EXTRACTION_MODEL_SS`` and the like). They default to the updated kit under ``build/kit/`` when it is
+there, and to the installed ASAP7 platform otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - How
+   * - Parasitics
+     - ``extract_parasitics`` with the kit's extraction rules and ``write_spef``, one session a corner
+   * - Constraints
+     - the project's constraints read with the mode set and the clock tree taken as built, with all three
+       corners and their parasitics loaded, then ``write_sdc``; read back on the netlist alone
+   * - Timing models
+     - ``write_timing_model`` in a session with one corner's libraries and parasitics, from the written
+       func constraints without their ``set_driving_cell`` lines
+   * - Abstract
+     - ``write_abstract_lef -bloat_occupied_layers``; read back and compared with the pin list
+   * - Netlist
+     - ``write_verilog`` without the cells that have no signal pin
+   * - Pin list
+     - the database's pin shapes, each given the die edge that it touches
+   * - Layout, frozen design
+     - copies
+
+One corner is loaded for each timing model because with several loaded the fast model gets the slow
+clock-to-output, which hides hold at the top. The driving cell is left out because the model would
+otherwise count the clock ports' driver into every arc. The reference registers of the
+constraints were chosen with all three corners loaded, so one file serves every corner.
+
+``make handoff-check`` finds every view, and checks that each port of the netlist is a pin of the
+abstract, of each timing model and of the pin list, that each timing model has ``clk`` and ``cfg_clk``
+as clock pins, that each corner's parasitics name the block and hold nets, and that each mode's
+constraints create both clocks without a variable, ``proc`` or ``source``. It fails on a missing view,
+pin, clock or net. On the views of run I1 it passed every item. On a copy with one abstract pin, one
+clock attribute and one corner's parasitics removed, it failed exactly these three.
+
+What was not checked
+--------------------
+
+* The frozen design is not yet signed off. Sign-off run S4 on the layout of run R3 failed four checks,
+  which were mended and checked again on their own (runs X1 and I1). The whole run on the frozen layout
+  is still to come.
+* The timing models were not compared with flat timing of the block inside a chip. Keep some hold margin
+  at the block's ports until that has been done.
+* The models are of the functional mode. Time the shift mode with the shift constraints, the netlist and
+  the parasitics. The models also leave out the exceptions with ``-to``, the crossing bounds into the
+  synchronizers, which makes them tighter, not looser.
+* The installed extraction rules hold one model, so the three corners' parasitics are the same file
+  content. Corner spread of the wires is not in them.
+* The abstract carries no antenna figures, since the kit has no antenna rules.
+* No chip was built with the abstract: the connection to the M9 straps and LVS of the chip were not
+  tried. LVS from abstracts gives false opens, so run it on the GDS.
+* The layout view is the GDS that the layout flow wrote beside the database. It was not written again
+  from the hand-off database.
