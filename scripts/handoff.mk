@@ -3,6 +3,7 @@
 HANDOFF_DIR ?= build/handoff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_STAMP = $(HANDOFF_DIR)/inputs.sha256
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_CLOCKS := clk cfg_clk
@@ -31,8 +32,8 @@ stock_libraries = $(foreach vt,RVT LVT SLVT,$(addprefix $(stock_lib_dir)/asap7sc
   SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) $(stock_lib_dir)/fakeram_256x64.lib
 
 # Take a corner's files of the update by the corner in their names, and the SRAM view, which has one corner only
-KIT_LIBRARIES := $(wildcard $(KIT_DIR)/lib/*.lib)
-kit_libraries = $(filter %_$(1)_%,$(KIT_LIBRARIES)) \
+KIT_LIBRARIES := $(wildcard $(KIT_DIR)/lib/*.lib $(KIT_DIR)/lib/*.lib.gz)
+kit_libraries = $(foreach file,$(KIT_LIBRARIES),$(if $(findstring _$(1)_,$(notdir $(file))),$(file))) \
   $(firstword $(filter %fakeram_256x64.lib,$(KIT_LIBRARIES)) $(stock_lib_dir)/fakeram_256x64.lib)
 
 ifneq ($(wildcard $(KIT_DIR)),)
@@ -62,7 +63,8 @@ handoff: $(HANDOFF_VIEWS)
 	@echo "handoff: views of $(HANDOFF_DB) in $(HANDOFF_DIR)"
 
 # Start over when the database or the kit changes
-$(STAMP_DIR)/handoff.sha256: FORCE
+$(HANDOFF_STAMP): FORCE
+	@mkdir -p $(HANDOFF_DIR)
 	@test -f $(HANDOFF_DB) || { echo "handoff: $(HANDOFF_DB) is missing"; exit 1; }
 	@test -f $(HANDOFF_GDS) || { echo "handoff: $(HANDOFF_GDS) is missing"; exit 1; }
 	$(call stamp,$@,$(HANDOFF_DB) $(HANDOFF_GDS) $(SDC_FILE) $(EXTRACTION_RULES) \
@@ -85,7 +87,7 @@ read_back = @log=$(HANDOFF_LOGS)/$(notdir $@).read.log; \
   grep -q '^PASS' $$log && [ $$status -eq 0 ] || { rm -f $@; echo "handoff: $@ does not read back (log $$log)"; exit 1; }
 
 # Copies
-$(HANDOFF_DIR)/$(TOP).gds: $(STAMP_DIR)/handoff.sha256
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_STAMP)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_GDS) $@
 
@@ -98,7 +100,7 @@ $(HANDOFF_DIR)/$(TOP)_signoff.def: $(FROZEN_DEF)
 	cp $< $@
 
 # Parasitics, one corner a session
-$(HANDOFF_DIR)/$(TOP)_%.spef: $(STAMP_DIR)/handoff.sha256 scripts/handoff_spef.tcl $(HANDOFF_SCRIPTS)
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_STAMP) scripts/handoff_spef.tcl $(HANDOFF_SCRIPTS)
 	$(call require,$(VIEW_TOOL))
 	$(call view_session,scripts/handoff_spef.tcl,HANDOFF_CORNER=$* \
 	  EXTRACTION_RULES=$(abspath $(EXTRACTION_RULES)) EXTRACTION_MODEL=$(EXTRACTION_MODEL_$*))
@@ -122,19 +124,19 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/$(TOP)_
 	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/$(TOP)_$*_model.sdc)
 
 # Pin order
-$(HANDOFF_DIR)/$(TOP)_pins.csv: $(STAMP_DIR)/handoff.sha256 scripts/handoff_pins.tcl $(HANDOFF_SCRIPTS)
+$(HANDOFF_DIR)/$(TOP)_pins.csv: $(HANDOFF_STAMP) scripts/handoff_pins.tcl $(HANDOFF_SCRIPTS)
 	$(call require,$(VIEW_TOOL))
 	$(call view_session,scripts/handoff_pins.tcl)
 
 # Abstract, then read it back
-$(HANDOFF_DIR)/$(TOP).lef: $(STAMP_DIR)/handoff.sha256 $(HANDOFF_DIR)/$(TOP)_pins.csv scripts/handoff_lef.tcl \
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_STAMP) $(HANDOFF_DIR)/$(TOP)_pins.csv scripts/handoff_lef.tcl \
     scripts/handoff_lef_read.tcl $(HANDOFF_SCRIPTS)
 	$(call require,$(VIEW_TOOL))
 	$(call view_session,scripts/handoff_lef.tcl)
 	$(call read_back,scripts/handoff_lef_read.tcl,HANDOFF_LEF=$@ HANDOFF_PINS=$(HANDOFF_DIR)/$(TOP)_pins.csv)
 
 # Netlist
-$(HANDOFF_DIR)/$(TOP).v: $(STAMP_DIR)/handoff.sha256 scripts/handoff_netlist.tcl $(HANDOFF_SCRIPTS)
+$(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_STAMP) scripts/handoff_netlist.tcl $(HANDOFF_SCRIPTS)
 	$(call require,$(VIEW_TOOL))
 	$(call view_session,scripts/handoff_netlist.tcl)
 

@@ -2,7 +2,11 @@
 
 # Read the standard cells first, since the first library sets the time unit (ps) and the SRAM view is in ns.
 proc read_corner_libraries {files {corner ""}} {
-  set ordered [concat [lsearch -all -inline -not $files *fakeram*] [lsearch -all -inline $files *fakeram*]]
+  set cells [lsearch -all -inline -not $files *fakeram*]
+  if {![llength $cells]} {
+    error "No standard-cell library is among the corner's files: $files"
+  }
+  set ordered [concat $cells [lsearch -all -inline $files *fakeram*]]
   foreach file $ordered {
     if {$corner eq ""} {
       read_liberty $file
