@@ -52,7 +52,8 @@ agree with each other.
 The views are written from the database named by the make variable ``HANDOFF_DB``. It is the ECO's
 database once that exists (``build/eco/paola_mca_eco.odb`` or ``.def``) and the frozen design's routed
 database until then. The layout view is the GDS beside that database (``HANDOFF_GDS``). The two copies
-always come from the frozen design.
+always come from the frozen design. The database copy is in the router's own format, which OpenROAD
+cannot read, so give other tools the DEF.
 
 Outline and pins
 ----------------
