@@ -138,5 +138,8 @@ proof:
 	rm -rf build/proof && mkdir -p build/proof
 	cd tests/proof && sby -f issue_lock.sby --prefix $(abspath build/proof)/issue_lock
 
+# Views for the chip's integration
+-include scripts/handoff.mk
+
 clean:
 	rm -rf $(SYNTH_DIR) $(SIM_DIR) $(FLOW_WORK) $(EQUIV_DIR)
