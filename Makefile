@@ -124,9 +124,15 @@ eqcheck: $(SYNTH_NETLIST)
 	  $(SYNTH_DIR)/hints $(EQUIV_DIR)
 
 # Sign-off of the whole block
+# The own checks run even when the sign-off command fails, and both verdicts are printed at the end.
+SIGNOFF_LOG := build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG))).log
 signoff: synth finish
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) own-checks
+	@mkdir -p build/signoff; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG); command_status=$${PIPESTATUS[0]}; \
+	$(MAKE) --no-print-directory own-checks; own_status=$$?; \
+	echo "sign-off command: $$(grep -E '^SIGNOFF ' $(SIGNOFF_LOG) | tail -n 1 || echo no verdict) (exit $$command_status)"; \
+	echo "own checks: $$([ $$own_status -eq 0 ] && echo PASS || echo FAIL)"; \
+	[ $$command_status -eq 0 ] && [ $$own_status -eq 0 ]
 
 # The project's own checks, for what the sign-off command does not measure
 -include scripts/checks.mk
