@@ -158,3 +158,13 @@ area without the SRAMs.
      -
      -
      - ``m1-issue-lock-proof.rst``
+   * - S5
+     - whole sign-off run on I1's layout
+     - 118,277
+     - +37.2 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 6 edges
+     - 0
+     - 18,128
+     - ``s5-whole-signoff.rst``
