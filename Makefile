@@ -131,5 +131,8 @@ signoff: synth finish
 # The project's own checks, for what the sign-off command does not measure
 -include scripts/checks.mk
 
+# Kit update and its ECO
+-include eco/eco.mk
+
 clean:
 	rm -rf $(SYNTH_DIR) $(SIM_DIR) $(FLOW_WORK) $(EQUIV_DIR)
