@@ -35,3 +35,12 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # -max_skew keeps the tree builder from spending skew on timing, which would move the port registers
 # off the mean arrival. -max_slew at the slow corner leaves room under the typical-corner limit.
 CTS_OPTIONS := -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 60
+
+# ECO on the routed database
+# Repair moves no cell that it does not change and rebuilds no logic. Hold repair pads only the ends
+# that miss the margin, since by default it also pads ends that meet it narrowly.
+ECO_TOOL := laypnr
+ECO_THREADS := 4
+RUN_ECO = laypnr -exit -no_splash -threads $(ECO_THREADS) eco/eco.tcl
+ECO_REPAIR_ARGS := -skip_cell_moves -skip_placing_again -skip_remap
+ECO_HOLD_ARGS := -hold_missed_only
