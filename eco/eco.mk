@@ -90,3 +90,30 @@ $(ECO_DIR)/$(ECO_NAME).sdc: $(SDC_FILE)
 eco-signoff: eco
 	signoff run $(ECO_CONFIG)
 	$(MAKE) --no-print-directory own-eco-checks
+
+# The ECO's own checks, for what the sign-off command does not measure
+# Each defaults to the ECO's views. The signed-off layout must fail the first:
+# make own-eco-banned ECO_CHECK_DEF=build/flow/results/asap7/paola_mca/base/6_final.def ECO_CHECK_RTL="$(RTL_FILES)"
+ECO_CHECK_DEF ?= $(ECO_DIR)/$(ECO_NAME).def
+ECO_CHECK_RTL ?= $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+ECO_MAX_CHANGED_PCT := 5
+OWN_ECO_CHECKS := own-eco-banned own-eco-changes
+
+.PHONY: own-eco-checks $(OWN_ECO_CHECKS)
+
+own-eco-checks:
+	@failed=""; \
+	for check in $(OWN_ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL own ECO checks:$$failed"; exit 1; fi; \
+	echo "PASS own ECO checks"
+
+# No banned cell in the layout or the RTL
+own-eco-banned:
+	tclsh eco/check_banned.tcl $(KIT_DIR)/banned.txt $(ECO_CHECK_DEF) $(ECO_CHECK_RTL)
+
+# Share of changed cells, macro placement and power grid against the signed-off layout
+own-eco-changes:
+	tclsh eco/check_changes.tcl $(ECO_START_DEF) $(ECO_CHECK_DEF) $(ECO_MAX_CHANGED_PCT) \
+	  $(call flow_value,TECH_LEF) $(call flow_value,SC_LEF) $(call flow_value,ADDITIONAL_LEFS)
