@@ -315,4 +315,35 @@ set physical_masters [lsort -unique [lmap inst [$block getInsts] {
   [$inst getMaster] getName
 }]]
 write_verilog $out_dir/$design.v -remove_cells $physical_masters
+
+# Write the pin order along each edge
+set die [$block getDieArea]
+set places {}
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$port getBPins] {
+    set box [lindex [$pin getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    lassign [lindex [lsort -real -index 0 [list \
+      [list [expr {$x - [$die xMin] / double($dbu)}] west $y] \
+      [list [expr {[$die xMax] / double($dbu) - $x}] east $y] \
+      [list [expr {$y - [$die yMin] / double($dbu)}] south $x] \
+      [list [expr {[$die yMax] / double($dbu) - $y}] north $x]]] 0] distance edge along
+    lappend places [list $edge $along [$port getName] [[$box getTechLayer] getName] $x $y]
+  }
+}
+set pins_file [open $out_dir/${design}_pins.txt w]
+puts $pins_file "# edge order pin layer x_um y_um"
+foreach edge {west north east south} {
+  set order 0
+  foreach place [lsort -real -index 1 [lsearch -all -inline -index 0 $places $edge]] {
+    lassign $place edge along name layer x y
+    puts $pins_file [format "%s %d %s %s %.3f %.3f" $edge [incr order] $name $layer $x $y]
+  }
+}
+close $pins_file
+note "pins: [llength $places] written in order"
 close $figures
