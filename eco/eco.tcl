@@ -30,6 +30,19 @@ proc report_state {label} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 }
 
+# Count the start cells that stand elsewhere now
+proc moved_cells {} {
+  set moved 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start $name]
+        && [lrange [dict get $::start $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
+      incr moved
+    }
+  }
+  return $moved
+}
+
 # Extract the routed wires and time them at both corners
 proc extract_and_read {spef} {
   extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
@@ -168,15 +181,9 @@ set filler_masters [lsort -unique [lmap inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental -allow_congestion
 
-# Mend slew, capacitance, setup and hold
-# Only the changed nets are estimated again, and the rest keep the extracted values.
-repair_design {*}$::env(ECO_DESIGN_ARGS)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
-  -skip_buffer_removal {*}$::env(ECO_REPAIR_ARGS)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_REPAIR_ARGS) {*}$::env(ECO_HOLD_ARGS)
-report_state "after repair"
-
-# Legalize with the unchanged cells held in place
+# Hold the unchanged cells in place
+# Hold repair legalizes on its own and would shift the neighbours of the wider clock gates, so the
+# lock stays on until the last legalization.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -186,11 +193,33 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# Place the wider clock gates
+detailed_placement
+note "swaps placed: [moved_cells] cells moved"
+
+# Mend slew, capacitance, setup and hold
+# Only the changed nets are estimated again, and the rest keep the extracted values.
+repair_design {*}$::env(ECO_DESIGN_ARGS)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
+  -skip_buffer_removal {*}$::env(ECO_REPAIR_ARGS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_REPAIR_ARGS) {*}$::env(ECO_HOLD_ARGS)
+report_state "after repair"
+
+# Legalize the new and resized cells
+set locked [lmap inst $locked {
+  if {[lindex [dict get $start [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    continue
+  }
+  set inst
+}]
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+note "legalized: [moved_cells] cells moved"
 
 # Take the wires off nets whose pins moved, changed shape or changed
 proc pin_shapes {master} {
