@@ -479,6 +479,107 @@ Timing budgets
 All timing is judged at SS with 5% OCV on cells and nets, 10% on the SRAMs, which have a typical view only,
 20 ps of setup uncertainty and 8 ps of hold uncertainty. Hold is also judged at FF.
 
+Kit update
+----------
+
+After sign-off the kit received a late update, which bans some cells and raises the wire capacitance of
+the middle layers. The block takes it through an ECO on the signed-off layout, which is then signed off
+again against the same limits. The frozen RTL and the flow stay as they are, so the signed-off database
+can always be rebuilt, and the update is applied at build time to copies of the kit's files.
+
+The update bans every four-input AND-OR-invert and OR-AND-invert cell in SLVT, and the x1 drive of the
+integrated clock gate in every threshold. A cell is taken as a four-input AOI or OAI when its output is
+the inverse of an OR of ANDs (or of an AND of ORs) of its four inputs, each input used once, in two or
+more groups of which one has at least two inputs. The three-level cells (A2O1A1I, O2A1O1I) are not of
+that form and stay allowed.
+
+.. list-table:: Banned cells and the cells that stand in for them
+   :header-rows: 1
+
+   * - Banned cell
+     - Function
+     - Replaced by
+   * - ``AOI211x1``, ``AOI211xp5`` in SLVT
+     - !(A1 A2 + B + C)
+     - the same cell in LVT
+   * - ``AOI22x1``, ``AOI22xp33``, ``AOI22xp5`` in SLVT
+     - !(A1 A2 + B1 B2)
+     - the same cell in LVT
+   * - ``AOI31xp33``, ``AOI31xp67`` in SLVT
+     - !(A1 A2 A3 + B)
+     - the same cell in LVT
+   * - ``OAI211xp5`` in SLVT
+     - !((A1 + A2) B C)
+     - the same cell in LVT
+   * - ``OAI22x1``, ``OAI22xp33``, ``OAI22xp5`` in SLVT
+     - !((A1 + A2) (B1 + B2))
+     - the same cell in LVT
+   * - ``OAI31xp33``, ``OAI31xp67`` in SLVT
+     - !((A1 + A2 + A3) B)
+     - the same cell in LVT
+   * - ``ICGx1`` in LVT, RVT and SLVT
+     - clock gate
+     - ``ICGx2`` of the same threshold, one site wider
+
+The LVT cells have the same footprint and pins as the SLVT ones, so they take the place of the banned
+cells without moving. No threshold of the x1 clock gate is left, and the x2 gate has the same input pins
+but a longer output pin and one more site. A gate that has no free site beside it is placed again.
+
+The update raises the capacitance per unit length of M2, M3, M4 and M5 by 10%, and leaves resistance as
+it was. The layer-free estimates for signal and clock wires, which the flow uses before routing, rise by
+the same 10%, since 79.5% of the signal wire of the routed block lies on M2 to M5 (database of run I1).
+In the extraction rules, the coupling and fringe capacitance of every table for a wire on M2 to M5 rise
+by 10%, and the resistance tables stay as they are.
+
+.. list-table:: Wire values per um
+   :header-rows: 1
+
+   * - Layer
+     - Resistance, ohm
+     - Capacitance before, fF
+     - Capacitance after, fF
+   * - M1
+     - 70.42
+     - 0 (as the kit gives it)
+     - 0
+   * - M2
+     - 46.23
+     - 0.1845
+     - 0.2030
+   * - M3
+     - 36.33
+     - 0.1540
+     - 0.1694
+   * - M4
+     - 20.31
+     - 0.1894
+     - 0.2084
+   * - M5
+     - 19.30
+     - 0.1716
+     - 0.1888
+   * - M6
+     - 11.86
+     - 0.1761
+     - 0.1761
+   * - M7
+     - 12.53
+     - 0.1470
+     - 0.1470
+   * - Signal estimate
+     - 32.32
+     - 0.1733
+     - 0.1907
+   * - Clock estimate
+     - 51.40
+     - 0.1445
+     - 0.1590
+
+The ECO keeps the outline, the pins and their order, the macro placement and the power grid. It leaves
+no banned instance, and it may change at most 5% of the standard-cell instances of the signed-off
+layout, counting each added, removed, resized and moved instance. In the ECO's copy of the RTL the
+clock-gate wrapper names ``ICGx2_ASAP7_75t_R``.
+
 Internal interfaces
 -------------------
 
