@@ -199,7 +199,6 @@ detailed_placement
 note "swaps placed: [moved_cells] cells moved"
 
 # Mend slew, capacitance, setup and hold
-# Only the changed nets are estimated again, and the rest keep the extracted values.
 repair_design {*}$::env(ECO_DESIGN_ARGS)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal {*}$::env(ECO_REPAIR_ARGS)

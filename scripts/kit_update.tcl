@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# Kit late update
+# Late kit update
 
 if {[llength $argv] != 5} {
   puts stderr "usage: kit_update.tcl OUT_DIR PLATFORM_DIR SLOW_LIBS TYPICAL_LIBS FAST_LIBS"
@@ -274,7 +274,12 @@ foreach line [split [string trimright [read_text $platform_dir/setRC.tcl]] "\n"]
   lappend rc_lines $line
 }
 write_text $out_dir/setRC.tcl "[join $rc_lines \n]\n"
-set raised_count [llength [lmap row $table {if {[lindex $row 2] != [lindex $row 3]} {list 1} else continue}]]
+set raised_count 0
+foreach row $table {
+  if {[lindex $row 2] != [lindex $row 3]} {
+    incr raised_count
+  }
+}
 if {$raised_count != [llength $raised_layers] + 2} {
   puts stderr "kit_update: raised $raised_count wire values in setRC.tcl, expected [expr {[llength $raised_layers] + 2}]"
   exit 1
