@@ -123,10 +123,11 @@ eqcheck: $(SYNTH_NETLIST)
 	$(PROVE) $$(ls $(RESULTS)/6_final.v $(PLACED_NETLIST) $(SYNTH_NETLIST) 2>/dev/null | head -n 1) \
 	  $(SYNTH_DIR)/hints $(EQUIV_DIR)
 
-# Sign-off of the whole block
+# Sign-off of the whole block, then of its ECO for the kit update
 signoff: synth finish
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) own-checks
+	$(MAKE) eco-signoff
 
 # The project's own checks, for what the sign-off command does not measure
 -include scripts/checks.mk
