@@ -148,3 +148,13 @@ area without the SRAMs.
      - 0
      - 18,125
      - ``i1-ir-drop.rst``
+   * - E1
+     - ECO for the kit update on I1, sign-off timing, logic and layout
+     - 118,348
+     - +26.1 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - 6 before the last passes of the incremental route, final not reported
+     - 0
+     - 18,140
+     - ``e1-kit-update.rst``
