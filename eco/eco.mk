@@ -13,9 +13,10 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 FAKERAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
-# Repair aims, in ps
+# Repair aims, in ps, and the most rounds of repair and routing
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 3
+ECO_ROUNDS ?= 2
 
 -include $(KIT_DIR)/kit.mk
 
@@ -62,7 +63,7 @@ $(ECO_DB): $(ECO_START) $(KIT_DIR)/banned.txt eco/eco.tcl eco/analysis.tcl
 	ECO_LIBS_SLOW="$(KIT_LIBS_SLOW) $(FAKERAM_LIB)" ECO_LIBS_FAST="$(KIT_LIBS_FAST) $(FAKERAM_LIB)" \
 	ECO_ANALYSIS=eco/analysis.tcl KIT_SET_RC=$(KIT_SET_RC) KIT_RCX_RULES=$(KIT_RCX_RULES) \
 	KIT_BANNED=$(KIT_DIR)/banned.txt ECO_DONT_USE="$(FLOW_DONT_USE)" \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) \
 	ECO_DESIGN_ARGS="$(ECO_DESIGN_ARGS)" ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" \
 	ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" \
 	/usr/bin/time -f "eco: %e s, peak %M kB" $(RUN_ECO) 2>&1 | tee $(ECO_DIR)/eco.log; test $${PIPESTATUS[0]} -eq 0

@@ -67,21 +67,26 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Record the start
-set start [dict create]
-set start_nets [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
-    continue
+# Record the standard cells and the connections of every net
+proc snapshot {} {
+  set cells [dict create]
+  set nets [dict create]
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+      continue
+    }
+    dict set cells [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient]]
   }
-  dict set start [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient]]
+  foreach net [$::block getNets] {
+    dict set nets [$net getName] [lsort [lmap term [$net getITerms] {
+      list [[$term getInst] getName] [[$term getMTerm] getName]
+    }]]
+  }
+  return [list $cells $nets]
 }
-foreach net [$block getNets] {
-  dict set start_nets [$net getName] [lsort [lmap term [$net getITerms] {
-    list [[$term getInst] getName] [[$term getMTerm] getName]
-  }]]
-}
+
+lassign [snapshot] start start_nets
 note "start: [dict size $start] standard cells"
 
 # Read the constraints and wire values
@@ -173,52 +178,11 @@ report_state "after the swaps"
 # Bar the banned cells in every later step, with the flow's own bars
 set_dont_use [concat $banned $::env(ECO_DONT_USE)]
 
-# Open the routing for edits
+# List the fillers, which go out for each round and come back after it
 set filler_masters [lsort -unique [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
   [$inst getMaster] getName
 }]]
-remove_fillers
-global_route -start_incremental -allow_congestion
-
-# Hold the unchanged cells in place
-# Hold repair legalizes on its own and would shift the neighbours of the wider clock gates, so the
-# lock stays on until the last legalization.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start $name]
-      && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-
-# Place the wider clock gates
-detailed_placement
-note "swaps placed: [moved_cells] cells moved"
-
-# Mend slew, capacitance, setup and hold
-repair_design {*}$::env(ECO_DESIGN_ARGS)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
-  -skip_buffer_removal {*}$::env(ECO_REPAIR_ARGS)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_REPAIR_ARGS) {*}$::env(ECO_HOLD_ARGS)
-report_state "after repair"
-
-# Legalize the new and resized cells
-set locked [lmap inst $locked {
-  if {[lindex [dict get $start [$inst getName]] 0] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
-    continue
-  }
-  set inst
-}]
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-note "legalized: [moved_cells] cells moved"
 
 # Take the wires off nets whose pins moved, changed shape or changed
 proc pin_shapes {master} {
@@ -231,78 +195,138 @@ proc pin_shapes {master} {
   return $shapes
 }
 
-set rerouted [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
-    continue
-  }
-  if {![dict exists $start $name]} {
-    set reason placed
-    set changed_pins all
-  } else {
-    lassign [dict get $start $name] old_master location orient
-    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+proc unwire_changed_nets {cells nets} {
+  set rerouted [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+      continue
+    }
+    if {![dict exists $cells $name]} {
       set reason placed
       set changed_pins all
-    } elseif {$old_master ne [$master getName]} {
-      set reason pins
-      set old_shapes [pin_shapes [$db findMaster $old_master]]
-      set new_shapes [pin_shapes $master]
-      set changed_pins [lmap pin [dict keys $new_shapes] {
-        if {[dict exists $old_shapes $pin] && [dict get $old_shapes $pin] eq [dict get $new_shapes $pin]} continue
-        set pin
-      }]
     } else {
+      lassign [dict get $cells $name] old_master location orient
+      if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+        set reason placed
+        set changed_pins all
+      } elseif {$old_master ne [$master getName]} {
+        set reason pins
+        set old_shapes [pin_shapes [$::db findMaster $old_master]]
+        set new_shapes [pin_shapes $master]
+        set changed_pins [lmap pin [dict keys $new_shapes] {
+          if {[dict exists $old_shapes $pin] && [dict get $old_shapes $pin] eq [dict get $new_shapes $pin]} continue
+          set pin
+        }]
+      } else {
+        continue
+      }
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {![dict exists $rerouted [$net getName]]
+          && ($changed_pins eq "all" || [[$term getMTerm] getName] in $changed_pins)} {
+        dict set rerouted [$net getName] [list $net $reason]
+      }
+    }
+  }
+  foreach net [$::block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $rerouted $name]} {
       continue
     }
+    set terms [lsort [lmap term [$net getITerms] {list [[$term getInst] getName] [[$term getMTerm] getName]}]]
+    if {![dict exists $nets $name] || [dict get $nets $name] ne $terms} {
+      dict set rerouted $name [list $net connections]
+    }
   }
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+  set reasons [dict create placed 0 pins 0 connections 0]
+  dict for {name entry} $rerouted {
+    lassign $entry net reason
+    dict incr reasons $reason
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  note "route: [dict size $rerouted] nets routed again, [dict get $reasons placed] at moved or new cells,\
+    [dict get $reasons pins] at changed pins and [dict get $reasons connections] with changed connections"
+}
+
+# Repair, legalize and route in rounds
+# The first round compares with the signed-off layout, so the swapped cells are free to move. A
+# further round runs only where the routed result misses a margin, and holds the first round's cells.
+set round_cells $start
+set round_nets $start_nets
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  note "round $round"
+
+  # Open the routing for edits
+  remove_fillers
+  global_route -start_incremental -allow_congestion
+
+  # Hold the unchanged cells in place
+  # Hold repair legalizes on its own and would shift the neighbours of the wider clock gates, so the
+  # lock stays on until the last legalization.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $round_cells $name]
+        && [lindex [dict get $round_cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+
+  # Place the wider clock gates
+  detailed_placement
+  note "placed: [moved_cells] cells moved"
+
+  # Mend slew, capacitance, setup and hold
+  repair_design {*}$::env(ECO_DESIGN_ARGS)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal {*}$::env(ECO_REPAIR_ARGS)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_REPAIR_ARGS) {*}$::env(ECO_HOLD_ARGS)
+  report_state "after repair"
+
+  # Legalize the new and resized cells
+  set locked [lmap inst $locked {
+    if {[lindex [dict get $round_cells [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
       continue
     }
-    if {![dict exists $rerouted [$net getName]]
-        && ($changed_pins eq "all" || [[$term getMTerm] getName] in $changed_pins)} {
-      dict set rerouted [$net getName] [list $net $reason]
-    }
+    set inst
+  }]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND} || [dict exists $rerouted $name]} {
-    continue
-  }
-  set terms [lsort [lmap term [$net getITerms] {list [[$term getInst] getName] [[$term getMTerm] getName]}]]
-  if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne $terms} {
-    dict set rerouted $name [list $net connections]
-  }
-}
-set reasons [dict create placed 0 pins 0 connections 0]
-dict for {name entry} $rerouted {
-  lassign $entry net reason
-  dict incr reasons $reason
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-note "route: [dict size $rerouted] nets routed again, [dict get $reasons placed] at moved or new cells,\
-  [dict get $reasons pins] at changed pins and [dict get $reasons connections] with changed connections"
+  check_placement -verbose
+  note "legalized: [moved_cells] cells moved"
 
-# Route the changed nets
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  {*}$::env(ECO_ROUTE_ARGS)
+  # Route the changed nets
+  unwire_changed_nets $round_cells $round_nets
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    {*}$::env(ECO_ROUTE_ARGS)
 
-# Fill and connect the supplies
-filler_placement $filler_masters
-global_connect
-check_placement -verbose
+  # Fill and connect the supplies
+  filler_placement $filler_masters
+  global_connect
+  check_placement -verbose
 
-# Time the routed result
-extract_and_read $out_dir/$design.spef
-report_state "routed"
+  # Time the routed result
+  extract_and_read $out_dir/$design.spef
+  report_state "routed"
+  if {[worst_slack max slow] >= $::env(ECO_SETUP_MARGIN) && [worst_slack min fast] >= $::env(ECO_HOLD_MARGIN)
+      && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+    break
+  }
+  lassign [snapshot] round_cells round_nets
+}
 
 # Count the changes against the start
 set added 0
