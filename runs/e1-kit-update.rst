@@ -91,6 +91,19 @@ The port-register spread rose by 5.6 ps, to within 4.3 ps of its limit. The ECO'
 changed-cell goal 1.2785% against 5%. Its goals check failed only on the workload figure, which no such
 partial run measures.
 
-Not run here: the bench, gate simulation, DRC and LVS of the ECO, and the whole sign-off run. The ECO's
-sign-off reads the equivalence reference as the synthesized netlist with the same swaps, and the RTL as
-the patched copy.
+Two more runs with ``--only`` covered the rest but for the project group. The bench passed on the
+patched RTL copy with 114.2 matrices/us, and gate simulation, LVS and DRC passed on the ECO's netlist and
+GDS:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 72 s
+   PASS  gatesim      24 of 24 items passed, 875 s
+   PASS  lvs          7 of 7 items passed, 162 s
+   PASS  drc          3 of 3 items passed, 1151 s
+         note: the deck ran on 111 of the die's 552 windows; --seed draws others
+
+Not run here: coverage, mutants and the whole sign-off run. The ECO's sign-off reads the equivalence
+reference as the synthesized netlist with the same swaps, and the RTL as the patched copy. The ECO was
+later given a second round of repair and routing for a routed result that misses a margin. At the 5 ps
+setup and 3 ps hold aims it runs one round, and it wrote the same DEF and netlist as above.
