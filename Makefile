@@ -31,7 +31,7 @@ LAYOUT_REPORT := scripts/layout_report.tcl
 include tools/tools.mk
 
 .PHONY: all check sim synth floorplan place cts route finish placed-def placed-netlist \
-  signoff-bench signoff-early floorplan-check layout-report eqcheck signoff proof clean FORCE
+  signoff-bench signoff-early floorplan-check layout-report eqcheck signoff signoff-frozen proof clean FORCE
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a new checkout, whose files all
@@ -123,16 +123,26 @@ eqcheck: $(SYNTH_NETLIST)
 	$(PROVE) $$(ls $(RESULTS)/6_final.v $(PLACED_NETLIST) $(SYNTH_NETLIST) 2>/dev/null | head -n 1) \
 	  $(SYNTH_DIR)/hints $(EQUIV_DIR)
 
-# Sign-off of the whole block
-# The own checks run even when the sign-off command fails, and both verdicts are printed at the end.
-SIGNOFF_LOG := build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG))).log
-signoff: synth finish
-	@mkdir -p build/signoff; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_LOG); command_status=$${PIPESTATUS[0]}; \
-	$(MAKE) --no-print-directory own-checks; own_status=$$?; \
-	echo "sign-off command: $$(grep -E '^SIGNOFF ' $(SIGNOFF_LOG) | tail -n 1 || echo no verdict) (exit $$command_status)"; \
-	echo "own checks: $$([ $$own_status -eq 0 ] && echo PASS || echo FAIL)"; \
+# Run a sign-off configuration and its own checks, and print both verdicts
+# The own checks run even when the command fails.
+define signoff_and_checks
+	@mkdir -p build/signoff; log=build/signoff/$(basename $(notdir $(1))).log; \
+	signoff run $(1) $(SIGNOFF_ARGS) 2>&1 | tee $$log; command_status=$${PIPESTATUS[0]}; \
+	$(MAKE) --no-print-directory $(2); own_status=$$?; \
+	echo "sign-off command on $(1): $$(grep -E '^SIGNOFF ' $$log | tail -n 1 || echo no verdict) (exit $$command_status)"; \
+	echo "$(2): $$([ $$own_status -eq 0 ] && echo PASS || echo FAIL)"; \
 	[ $$command_status -eq 0 ] && [ $$own_status -eq 0 ]
+endef
+
+# Sign-off of the whole block, then of its ECO for the kit update
+signoff: synth finish
+	@$(MAKE) --no-print-directory signoff-frozen; frozen_status=$$?; \
+	$(MAKE) --no-print-directory eco-signoff; eco_status=$$?; \
+	echo "frozen design: $$([ $$frozen_status -eq 0 ] && echo PASS || echo FAIL), ECO: $$([ $$eco_status -eq 0 ] && echo PASS || echo FAIL)"; \
+	[ $$frozen_status -eq 0 ] && [ $$eco_status -eq 0 ]
+
+signoff-frozen: synth finish
+	$(call signoff_and_checks,$(SIGNOFF_CONFIG),own-checks)
 
 # The project's own checks, for what the sign-off command does not measure
 -include scripts/checks.mk
@@ -146,6 +156,9 @@ proof:
 
 # Views for the chip's integration
 -include scripts/handoff.mk
+
+# Kit update and its ECO
+-include eco/eco.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(SIM_DIR) $(FLOW_WORK) $(EQUIV_DIR)

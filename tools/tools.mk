@@ -40,3 +40,12 @@ CTS_OPTIONS := -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew
 # The router writes them, since OpenROAD cannot read the router's databases.
 VIEW_TOOL := laypnr
 VIEW_SHELL = laypnr -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+
+# ECO on the routed database
+# Repair moves no cell that it does not change and rebuilds no logic. Hold repair pads only the ends
+# that miss the margin, since by default it also pads ends that meet it narrowly.
+ECO_TOOL := laypnr
+ECO_THREADS := 4
+RUN_ECO = laypnr -exit -no_splash -threads $(ECO_THREADS) eco/eco.tcl
+ECO_REPAIR_ARGS := -skip_cell_moves -skip_placing_again -skip_remap
+ECO_HOLD_ARGS := -hold_missed_only
