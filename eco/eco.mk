@@ -20,7 +20,7 @@ ECO_ROUNDS ?= 2
 
 -include $(KIT_DIR)/kit.mk
 
-.PHONY: kit-update eco eco-rtl eco-layout eco-signoff
+.PHONY: kit-update eco eco-rtl eco-layout eco-signoff census
 
 # Ask the flow for its settings
 FLOW_PRINT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
@@ -117,3 +117,8 @@ own-eco-banned:
 own-eco-changes:
 	tclsh eco/check_changes.tcl $(ECO_START_DEF) $(ECO_CHECK_DEF) $(ECO_MAX_CHANGED_PCT) \
 	  $(call flow_value,TECH_LEF) $(call flow_value,SC_LEF) $(call flow_value,ADDITIONAL_LEFS)
+
+# Count what the update touches in the signed-off layout
+census: kit-update
+	CENSUS_DEF=$(ECO_START_DEF) CENSUS_SPEF=$(RESULTS)/6_final.spef CENSUS_BANNED=$(KIT_DIR)/banned.txt \
+	  openroad -no_init -exit scripts/update_census.tcl 2>&1 | grep -v -E '^\[(WARNING|INFO)' ; test $${PIPESTATUS[0]} -eq 0

@@ -178,3 +178,13 @@ area without the SRAMs.
      - 0
      - 18,140
      - ``e1-kit-update.rst``
+   * - U1
+     - census for the kit update on S5's layout
+     - 118,344
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``u1-update-census.rst``
