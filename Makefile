@@ -6,8 +6,8 @@ DESIGN_JSON := design.json
 SDC_FILE := constraints/paola_mca.sdc
 FLOW_CONFIG := flow/config.mk
 ROUTE_CONFIG := flow/route.mk
-ROUTE_SCRIPTS := $(addprefix flow/,cts_prepare.tcl cts_repair.tcl grt_prepare.tcl grt_report.tcl \
-  stage_report.tcl final_report.tcl)
+ROUTE_SCRIPTS := $(addprefix flow/,cts_prepare.tcl cts_repair.tcl clock_trunk.tcl clock_balance.tcl \
+  grt_prepare.tcl grt_report.tcl stage_report.tcl final_report.tcl)
 PLACE_SCRIPTS := $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl))
 SIGNOFF_CONFIG := signoff/paola_mca.toml
 

@@ -17,3 +17,5 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the clock net: [llength $::sram_clock_pins]"
 
+# Build the trunk, the H-tree and the taps
+source [file join [file dirname [info script]] clock_trunk.tcl]

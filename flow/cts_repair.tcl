@@ -2,6 +2,10 @@
 
 source [file join [file dirname [info script]] scan_nets.tcl]
 
+# Even out the taps
+set ::clock_estimate -placement
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]

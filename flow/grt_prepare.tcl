@@ -13,3 +13,12 @@ set_global_routing_layer_adjustment M4-M7 0.10
 # reads about 20 ps better here than after extraction, so setup repair keeps that much in hand.
 set ::env(HOLD_SLACK_MARGIN) -15
 set ::env(SETUP_SLACK_MARGIN) 20
+
+# Even out the taps again on a first global route
+# Routing moves the taps apart by up to 27 ps against the placement estimate (run C3), most of it between
+# the two halves, since the west half of the H-tree detours around the buses over the buffer columns.
+# The flow's own global route follows.
+global_route
+set ::clock_estimate -global_routing
+source [file join [file dirname [info script]] clock_balance.tcl]
+detailed_placement
