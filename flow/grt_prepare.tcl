@@ -8,10 +8,11 @@ set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
 
 # Aim the repairs at what extraction will read
-# The global-route estimate puts the register clocks about 30 ps further apart at the fast corner than
-# the extracted tree, so hold is padded only where it sees a clear miss. Setup at the estimator inputs
-# reads about 20 ps better here than after extraction, so setup repair keeps that much in hand.
-set ::env(HOLD_SLACK_MARGIN) -15
+# Setup at the estimator inputs reads about 20 ps better here than after extraction, so setup repair
+# keeps that much in hand. Hold is padded wherever the estimate reads a miss: with the clock trunk the
+# estimate and sign-off read the worst hold within a few ps of each other, and a margin of -15 ps left
+# two scan chain inputs 4.7 ps short at FF (run C3).
+set ::env(HOLD_SLACK_MARGIN) 0
 set ::env(SETUP_SLACK_MARGIN) 20
 
 # Even out the taps again on a first global route
