@@ -148,3 +148,23 @@ area without the SRAMs.
      - 0
      - 18,125
      - ``i1-ir-drop.rst``
+   * - C2
+     - sign-off slack, clocks and electrical on I1's layout
+     - 118,277
+     - +37.2 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 6 edges
+     - 0
+     - 18,125
+     - ``c2-west-pin-tree.rst``
+   * - C3
+     - final report, clock trunk; sign-off slack, clocks and electrical
+     - 117,812
+     - +30.1 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 7 edges
+     - 0
+     - 18,110
+     - ``c3-clock-trunk.rst``
