@@ -122,8 +122,10 @@ First review
      - A clock trunk tapped from west to east puts the west port registers about 125 ps early and the east
        ones about 80 ps late.
      - serious
-     - The clock root is at the middle of the strip and the tree builder balances every sink.
-     - Port-register arrival report after the clock tree (planned).
+     - A trunk runs from the west pin to the clock root at the middle of the strip, and an H-tree reaches
+       eight taps, below which the tree builder balances the sinks. The taps are evened out after the tree.
+     - Sign-off clock check of run C3: port registers within 10.7 ps of the mean at every corner (17.2 ps
+       by the project's clock check).
    * - B4
      - A global schedule needs about 3,500 wires across the array's midline against about 2,800 usable
        tracks.

@@ -439,17 +439,79 @@ macros have no power model.
 Clock tree
 ----------
 
-``clk`` enters at the west pin, and the tree builder balances every register and SRAM clock pin from
-there, with a skew bound of 30 ps and a slew aim of 60 ps. A trunk tapped along the strip would put the
-west port registers about 125 ps early and the east ones about 80 ps late, against the limit of 30 ps
-from the mean arrival for registers on port paths. The balanced tree keeps them within 16 to 27 ps of
-the mean at every corner (runs R2 to R4). The plan's root at the middle of the strip was not placed by
-hand, since the balanced tree already meets the limit.
+``clk`` enters at the west pin. A buffer next to the pin drives a trunk along the middle of the channel
+between the SRAM rows to the root at the middle of the strip (x = 226.8 um). The root drives one node at
+the middle of each half, and each node drives four taps, one at the middle of each 56 um column of the
+strip. Every register and clock gate of ``clk`` hangs on the tap of its column, and the tree builder
+builds only below the taps. The trunk, the nodes and the taps are BUFx24 and BUFx16f SLVT cells, and
+their nets have a rule of double spacing. The router puts them on M6 and M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Column, x um
+     - Contents
+   * - 0
+     - 2.2 to 58.3
+     - receiver, buffer column pair 0
+   * - 1
+     - 58.3 to 114.5
+     - buffer column pair 1, west column of pair 2
+   * - 2
+     - 114.5 to 170.6
+     - east column of pair 2, west column of pair 3
+   * - 3
+     - 170.6 to 226.8
+     - east column of pair 3, sweep group 1
+   * - 4
+     - 226.8 to 283.0
+     - sweep group 2
+   * - 5
+     - 283.0 to 339.1
+     - sweep group 3
+   * - 6
+     - 339.1 to 395.3
+     - sweep group 4
+   * - 7
+     - 395.3 to 451.4
+     - report unit, result SRAMs, register block
+
+Every tap is reached through the trunk, the root and one node, so the registers on port paths at the
+west and east ends see about the mean arrival. A trunk tapped along the strip would put the west port
+registers about 125 ps early and the east ones about 80 ps late, against the limit of 30 ps from the mean
+arrival.
+
+The branches behind the 849 clock gates are built first and the taps after them, so that each tap's
+tree gives the gates with deep branches their clock earlier. The gates are ICGx2 SLVT cells, which drive
+the first level of their branch themselves. The taps still end at different times, since each tap's
+latest branch sets it. After the tree, and again on a first global route, every tap is delayed to the
+latest one with buffers ahead of it and a slower threshold voltage of the tap buffer.
 
 The SRAMs' clock pins hang on the register tree, so that a macro and the flops around it see the same
 arrival. Their pins are taken off the clock net before the tree is built, which would otherwise give the
 SRAMs a macro tree of their own, and each is then driven by its own buffer from the input net of the
 nearest clock gate. ``cfg_clk`` has its own small tree from the east pin.
+
+.. list-table:: Clock tree at sign-off (run C3)
+   :header-rows: 1
+
+   * - Corner
+     - Mean insertion
+     - Port registers from the mean
+   * - SS
+     - 359.5 ps
+     - 9.6 ps
+   * - TT
+     - 285.8 ps
+     - 8.4 ps
+   * - FF
+     - 246.5 ps
+     - 10.7 ps
+
+Sign-off reads 31.7 ps of skew and a slew of at most 41.3 ps at the register clock pins at TT. The
+balanced tree that the tree builder built from the west pin took 486.4 ps at SS, with 45.5 ps of skew
+(run C2).
 
 Timing budgets
 --------------
