@@ -160,6 +160,8 @@ area without the SRAMs.
      - ``m1-issue-lock-proof.rst``
    * - S5
      - whole sign-off run on I1's layout
+   * - C2
+     - sign-off slack, clocks and electrical on I1's layout
      - 118,277
      - +37.2 (sign-off)
      - 0
@@ -188,3 +190,15 @@ area without the SRAMs.
      -
      -
      - ``u1-update-census.rst``
+     - 18,125
+     - ``c2-west-pin-tree.rst``
+   * - C3
+     - final report, clock trunk; sign-off slack, clocks and electrical
+     - 117,812
+     - +30.1 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 7 edges
+     - 0
+     - 18,110
+     - ``c3-clock-trunk.rst``
