@@ -27,11 +27,12 @@ PLACED_NETLIST := $(RESULTS)/3_place.odb.v
 EQUIV_DIR := build/eqcheck
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 LAYOUT_REPORT := scripts/layout_report.tcl
+LAYOUT_PICTURE := scripts/layout_picture.tcl
 
 include tools/tools.mk
 
 .PHONY: all check sim synth floorplan place cts route finish placed-def placed-netlist \
-  signoff-bench signoff-early floorplan-check layout-report eqcheck signoff signoff-frozen proof clean FORCE
+  signoff-bench signoff-early floorplan-check layout-report eqcheck signoff signoff-frozen proof picture clean FORCE
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a new checkout, whose files all
@@ -91,6 +92,11 @@ floorplan place: $(RESULTS)/1_2_yosys.v
 cts route finish: $(RESULTS)/route.start
 	$(call require,$(PNR_TOOL))
 	$(FLOW_MAKE) $@
+
+# Draw the routed layout for the documents
+picture:
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_IMAGE=doc/images/routed.png LAYOUT_WIRES=1 \
+	  openroad -no_init -exit $(LAYOUT_PICTURE)
 
 # Print the figures of each layout stage
 layout-report:
