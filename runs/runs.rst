@@ -181,8 +181,8 @@ area without the SRAMs.
      - 18,140
      - ``e1-kit-update.rst``
    * - U1
-     - census for the kit update on S5's layout
-     - 118,344
+     - census for the kit update on S6's layout
+     - 117,879
      -
      -
      -
