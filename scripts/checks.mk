@@ -15,6 +15,7 @@ FLOORPLAN_DEF ?= $(RESULTS)/2_floorplan.def
 SCAN_CHAINS_FILE ?= $(RESULTS)/scan_chains.txt
 XSTATE_NETLIST ?= $(SYNTH_NETLIST)
 CLOCK_LAYOUT ?= $(firstword $(wildcard $(RESULTS)/6_final.def) $(RESULTS)/4_cts.odb)
+CLOCK_SPEF ?= $(if $(filter %6_final.def,$(CLOCK_LAYOUT)),$(RESULTS)/6_final.spef)
 
 OWN_CHECKS := own-scan own-xstate own-area own-clocks own-latency
 
@@ -44,7 +45,7 @@ own-area:
 
 # Clock skew, insertion delay and port registers at every corner
 own-clocks:
-	LAYOUT_TO_DEF="$(LAYOUT_TO_DEF)" tclsh scripts/clock_timing.tcl $(CLOCK_LAYOUT) $(OWN_DIR)/clocks
+	LAYOUT_TO_DEF="$(LAYOUT_TO_DEF)" CLOCK_SPEF="$(CLOCK_SPEF)" tclsh scripts/clock_timing.tcl $(CLOCK_LAYOUT) $(OWN_DIR)/clocks
 
 # Latency from buffer read to result write
 own-latency:

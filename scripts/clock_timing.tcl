@@ -120,7 +120,12 @@ set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
 source $project/flow/analysis.tcl
 read_sdc $project/constraints/paola_mca.sdc
-estimate_parasitics -placement
+# Read the routed parasitics where there are any, else estimate from the placement
+if {[info exists ::env(CLOCK_SPEF)] && [file exists $::env(CLOCK_SPEF)]} {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # Tell a built tree from a clock net that still reaches every register
 proc tree_state {clock} {
@@ -130,13 +135,15 @@ proc tree_state {clock} {
 }
 
 # Measure each register's arrival, midway between early and late
-# Macros and clock gates are no sinks of the tree and are left out, as sign-off does.
+# Macros and clock gates are no sinks of the tree and are left out, as sign-off does. The timer does
+# not mark the SRAM as a macro, so the database's master tells.
 proc arrivals {clock} {
   set found {}
   set head "($clock ^) r "
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [$pin instance]
-    if {[get_property $cell is_macro] || [regexp {^ICG} [get_property $cell ref_name]]} {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock] || [regexp {^ICG} [get_property $cell ref_name]]} {
       continue
     }
     with_output_to_variable text [list report_arrival -digits 3 $pin]
