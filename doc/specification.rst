@@ -590,7 +590,10 @@ that form and stay allowed.
 
 The LVT cells have the same footprint and pins as the SLVT ones, so they take the place of the banned
 cells without moving. No threshold of the x1 clock gate is left, and the x2 gate has the same input pins
-but a longer output pin and one more site. A gate that has no free site beside it is placed again.
+but a longer output pin and one more site. A gate that has no free site beside it is placed again. In
+the signed-off layout the clock tree has already sized every gate to ``ICGx2`` SLVT (section "Clock
+tree"), so there the ECO swaps only logic cells. The RTL's clock-gate wrapper still names the x1 cell,
+and the ECO changes it by a patch to a copy of the RTL.
 
 The update raises the capacitance per unit length of M2, M3, M4 and M5 by 10%, and leaves resistance as
 it was. The layer-free estimates for signal and clock wires, which the flow uses before routing, rise by
