@@ -43,8 +43,19 @@ puts "Chains: [dict values $lengths]"
 # the testbench folder.
 source $project/scripts/cell_models.tcl
 file delete -force $work_dir
+file mkdir $work_dir
+
+# Model the x2 clock gate from the x1 cell's model
+# The clock tree sizes the gates up, and the two drives have the same function and pins.
+set channel [open $project/sim/ICGx1_ASAP7_75t_R.sv]
+set gate_model [regsub -all {ICGx1_} [read $channel] ICGx2_]
+close $channel
+set channel [open $work_dir/ICGx2_ASAP7_75t_R.sv w]
+puts -nonewline $channel $gate_model
+close $channel
+
 if {[catch {write_cell_models $work_dir/cells [concat $kit_logic_models \
-    [list $project/tests/own/flop_models.sv $project/sim/ICGx1_ASAP7_75t_R.sv]] 0} models]} {
+    [list $project/tests/own/flop_models.sv $project/sim/ICGx1_ASAP7_75t_R.sv $work_dir/ICGx2_ASAP7_75t_R.sv]] 0} models]} {
   fail $models
 }
 
