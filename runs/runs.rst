@@ -202,3 +202,13 @@ area without the SRAMs.
      - 0
      - 18,110
      - ``c3-clock-trunk.rst``
+   * - S6
+     - whole sign-off run with the clock trunk: SIGNOFF PASS
+     - 117,812
+     - +30.1 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 7 edges
+     - 0
+     - 18,113
+     - ``s6-whole-signoff.rst``

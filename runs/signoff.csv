@@ -1,15 +1,15 @@
 name,figure,value
 paola_mca,bench_matrices_per_us,114.2
-paola_mca,cell_area_um2,18127.8
+paola_mca,cell_area_um2,18113.4
 paola_mca,core_area_um2,49007.5
 paola_mca,die_area_um2,51438.2
 paola_mca,excepted_endpoints,1720
 paola_mca,exceptions,12
-paola_mca,hold_slack_ns,0.004772
+paola_mca,hold_slack_ns,0.007349
 paola_mca,max_delays_ns,10.709
 paola_mca,period_ns,0.709
-paola_mca,power_mw,178.476
-paola_mca,setup_slack_ns,0.037215
+paola_mca,power_mw,181.541
+paola_mca,setup_slack_ns,0.030084
 paola_mca,synth_cells,103086
 paola_mca,timed_endpoints,94594
-paola_mca,wire_length_um,737108
+paola_mca,wire_length_um,732587
