@@ -97,7 +97,7 @@ eco-signoff: eco
 ECO_CHECK_DEF ?= $(ECO_DIR)/$(ECO_NAME).def
 ECO_CHECK_RTL ?= $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_MAX_CHANGED_PCT := 5
-OWN_ECO_CHECKS := own-eco-banned own-eco-changes
+OWN_ECO_CHECKS := own-eco-banned own-eco-changes own-eco-scan own-eco-area
 
 .PHONY: own-eco-checks $(OWN_ECO_CHECKS)
 
@@ -112,6 +112,13 @@ own-eco-checks:
 # No banned cell in the layout or the RTL
 own-eco-banned:
 	tclsh eco/check_banned.tcl $(KIT_DIR)/banned.txt $(ECO_CHECK_DEF) $(ECO_CHECK_RTL)
+
+# Scan shift, utilization, outline and SLVT share of the ECO's layout, as for the signed-off one
+own-eco-scan:
+	$(MAKE) --no-print-directory own-scan CHECK_NETLIST=$(ECO_DIR)/$(ECO_NAME).v
+
+own-eco-area:
+	$(MAKE) --no-print-directory own-area CHECK_NETLIST=$(ECO_DIR)/$(ECO_NAME).v CHECK_DEF=$(ECO_CHECK_DEF)
 
 # Share of changed cells, macro placement and power grid against the signed-off layout
 own-eco-changes:
