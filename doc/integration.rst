@@ -183,18 +183,19 @@ ends of the east edge, below 1.5 um and above 112 um. You can tie them or leave 
 Clocks
 ------
 
-``clk`` enters at the west edge and feeds one balanced tree for every register and SRAM of the core.
-``cfg_clk`` enters at the east edge and feeds its own small tree for the register port. The block has no
-clock output and no generated clock.
+``clk`` enters at the west edge. A buffer beside the pin drives a trunk to a root at the middle of the
+strip, and an H-tree from there reaches eight taps, one for each 56 um column, below which the tree is
+balanced over every register and SRAM of the core. ``cfg_clk`` enters at the east edge and feeds its own
+small tree for the register port. The block has no clock output and no generated clock.
 
-The block's own clock check (``make own-clocks``) on the routed layout of run I1 gave these arrivals at
-the registers, from the clock pin, midway between the early and late derated times. It estimates wires
-from the placement. The timing models carry the insertion delay from the extracted parasitics as their
-``min_clock_tree_path`` and ``max_clock_tree_path``, with the early and late derates. Those are the
-latencies that your timer sees. The model's figures below are for a rising edge that arrives with no
-slew. They grow with the slew at the clock pin, by 71 ps at SS for a slew of 318 ps.
+The block's own clock check (``make own-clocks``) on the routed layout of the ECO build (run E2), with
+the parasitics of the hand-off views, gave these arrivals at the registers, from the clock pin, midway
+between the early and late derated times. The timing models carry the insertion delay from the extracted
+parasitics as their ``min_clock_tree_path`` and ``max_clock_tree_path``, with the early and late
+derates. Those are the latencies that your timer sees. The model's figures below are for a rising edge
+that arrives with no slew, and they grow with the slew at the clock pin.
 
-.. list-table:: Insertion delay, ps
+.. list-table:: Insertion delay of the ECO build, ps
    :header-rows: 1
 
    * - Clock
@@ -205,40 +206,40 @@ slew. They grow with the slew at the clock pin, by 71 ps at SS for a slew of 318
      - Timing model, min to max
    * - ``clk``
      - SS
-     - 544.8 (525.4 to 562.2)
-     - 36.7
-     - 14.1
-     - 420.2 to 503.5
+     - 349.1 (330.9 to 361.4)
+     - 30.6
+     - 10.8
+     - 256.3 to 359.1
    * - ``clk``
      - TT
-     - 409.0 (396.2 to 424.6)
-     - 28.4
-     - 15.6
-     - 313.9 to 374.5
+     - 276.6 (265.4 to 285.4)
+     - 20.0
+     - 6.4
+     - 211.2 to 289.1
    * - ``clk``
      - FF
-     - 329.2 (319.8 to 346.1)
-     - 26.3
-     - 16.9
-     - 252.0 to 299.7
+     - 238.1 (226.5 to 247.5)
+     - 21.0
+     - 8.9
+     - 187.3 to 251.5
    * - ``cfg_clk``
      - SS
-     - 488.6 (481.4 to 501.7)
-     - 20.3
-     - 13.2
-     - 323.6 to 357.6
+     - 246.7 (243.0 to 251.3)
+     - 8.3
+     - 4.6
+     - 227.9 to 243.9
    * - ``cfg_clk``
      - TT
-     - 382.2 (372.1 to 399.9)
-     - 27.9
-     - 17.8
-     - 249.7 to 271.3
+     - 192.3 (185.0 to 195.2)
+     - 10.3
+     - 6.8
+     - 176.0 to 191.0
    * - ``cfg_clk``
      - FF
-     - 315.5 (303.8 to 336.0)
-     - 32.1
-     - 20.5
-     - 203.4 to 222.5
+     - 163.2 (148.9 to 165.8)
+     - 16.8
+     - 13.8
+     - 142.5 to 162.9
 
 Balance your tree to the model's latency, not to the clock pin. The registers on port paths lie within
 30 ps of the mean arrival at every corner (the sign-off limit), so the port budgets below hold for every
@@ -250,11 +251,10 @@ Port budgets
 Each budget is the time that the block leaves to the logic outside it. It counts from the mean arrival
 of the port's clock at the block's registers, not from the clock pin. In the constraints this is the
 ``-reference_pin`` of each ``set_input_delay`` and ``set_output_delay``, a register whose arrival is
-nearest the mean at every corner (``u_buffer.bank_setting[1][10]`` for ``clk`` and
-``u_regs.u_port.word_q[6]`` for ``cfg_clk`` in the views of run I1). The budgets assume a
-``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each output. Sign-off run S4 met them in both modes
-at SS, TT and FF on the layout of run R3. On the layout of run I1 the layout flow's final report met
-setup at SS (+27.8 ps) and hold at FF (+6.0 ps), and the sign-off run on it is pending.
+nearest the mean at every corner (``u_buffer.g_bank[1].g_lane[5].u_sram.rdata[56]`` for ``clk`` and
+``u_regs.u_port.wdata_q[7]`` for ``cfg_clk`` in the views of the ECO build). The budgets assume a
+``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each output. The whole sign-off runs met them in
+both modes at SS, TT and FF: run S6 on the signed-off design and run E2 on the ECO build.
 
 .. list-table::
    :header-rows: 1
