@@ -212,3 +212,13 @@ area without the SRAMs.
      - 0
      - 18,113
      - ``s6-whole-signoff.rst``
+   * - E2
+     - ECO for the kit update on S6's layout, whole sign-off run: SIGNOFF PASS
+     - 118,111
+     - +25.2 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     -
+     - 0
+     - 18,136
+     - ``e2-eco-signoff.rst``
