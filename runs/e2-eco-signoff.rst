@@ -26,7 +26,7 @@ extraction rules. It gave SIGNOFF PASS.
 The clock trunk had already sized all 849 clock gates to ICGx2 SLVT, so the layout held only the 180
 SLVT AOI and OAI cells of census U1. The ECO swapped each for the same cell in LVT, which keeps the
 footprint and wires. Setup at SS then read +1.1 ps in the ECO's own timing, under its 5 ps aim, and two
-rounds of repair added 232 buffers (119 and 113) and resized 30 cells for one endpoint, after which it
+rounds of repair added 232 buffers (119 and 113) for one endpoint, after which it
 read +19.2 ps. 783 nets were routed again (sign-off's count), with no router violation. The ECO took 27
 seconds and 3.0 GB on 4 threads. The RTL's clock-gate wrapper names the x1 cell, and the patch in
 ``eco/`` changes that copy to the x2 cell, so the ECO's RTL, bench, mutants and coverage names no
