@@ -9,8 +9,9 @@ block runs on ``clk`` at 709 ps and on ``cfg_clk`` at 10 ns, asynchronous to eac
 supply on M9.
 
 The behaviour of the ports is given in the interface description, and the workings of the block in the
-specification. Unless a figure names another run, it comes from the views of the routed layout of run
-I1 (118,277 cells, 18 ``fakeram_256x64``), written with ``make handoff``.
+specification. The views are those of the ECO build for the kit's late update (run E2), which the
+sign-off command passed with the updated Liberty and extraction rules. Unless a figure names another
+run, it comes from that build.
 
 Views
 -----
@@ -362,17 +363,13 @@ Connect every strap from above, through V9. The block has no ring and no pin on 
    :header-rows: 1
 
    * - Figure
-     - IR run I1
-     - Final sign-off run
+     - ECO build, run E2
    * - Power at TT, bench workload, 1.5 mW for each SRAM
-     - 178.5 mW
-     - **pending**
-   * - Current at 0.70 V
-     - about 255 mA (178.5 mW at 0.70 V)
-     - **pending**
-   * - Static drop inside the block, worst rail
-     - 1.01% (7.1 mV)
-     - **pending**
+     - 182.3 mW, of which 97.8 mW in the SRAMs
+   * - Current at 0.7 V
+     - about 260 mA
+   * - Static drop inside the block, VDD and VSS
+     - 1.07% (7.46 mV) and 0.90% (6.27 mV)
 
 The block's own drop was computed with ideal supplies on every one of its M9 pin shapes, against a limit
 of 3% on each rail. The drop in your grid and bumps comes on top of it, so you must feed the M9 straps
@@ -430,15 +427,16 @@ constraints were chosen with all three corners loaded, so one file serves every 
 abstract, of each timing model and of the pin list, that each timing model has ``clk`` and ``cfg_clk``
 as clock pins, that each corner's parasitics name the block and hold nets, and that each mode's
 constraints create both clocks without a variable, ``proc`` or ``source``. It fails on a missing view,
-pin, clock or net. On the views of run I1 it passed every item. On a copy with one abstract pin, one
+pin, clock or net. On the views of the ECO build it passed every item. On a copy with one abstract pin, one
 clock attribute and one corner's parasitics removed, it failed exactly these three.
 
 What was not checked
 --------------------
 
-* The frozen design is not yet signed off. Sign-off run S4 on the layout of run R3 failed four checks,
-  which were mended and checked again on their own (runs X1 and I1). The whole run on the frozen layout
-  is still to come.
+* The sign-off command's DRC deck ran on 111 of the die's 552 windows in each whole run, and took the
+  SRAMs as black boxes with their LEF pins.
+* The SRAMs have a typical-only timing view, which the sign-off command derates, and their power is an
+  estimate of 1.5 mW each.
 * The timing models were not compared with flat timing of the block inside a chip. Keep some hold margin
   at the block's ports until that has been done.
 * The models are of the functional mode. Time the shift mode with the shift constraints, the netlist and
