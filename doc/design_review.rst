@@ -124,8 +124,8 @@ First review
      - serious
      - A trunk runs from the west pin to the clock root at the middle of the strip, and an H-tree reaches
        eight taps, below which the tree builder balances the sinks. The taps are evened out after the tree.
-     - Sign-off clock check of run C3: port registers within 10.7 ps of the mean at every corner (17.2 ps
-       by the project's clock check).
+     - Sign-off clock check of runs C3 and S6: port registers within 10.7 ps of the mean at every corner
+       (10.3 ps by the project's clock check with the routed parasitics).
    * - B4
      - A global schedule needs about 3,500 wires across the array's midline against about 2,800 usable
        tracks.
