@@ -24,7 +24,7 @@ FLOW_WORK := build/flow
 RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/base
 PLACED_DEF := $(RESULTS)/3_place.odb.def
 PLACED_NETLIST := $(RESULTS)/3_place.odb.v
-EQUIV_DIR := build/eqcheck
+EQUIV_DIR := build/equiv
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 LAYOUT_REPORT := scripts/layout_report.tcl
 LAYOUT_PICTURE := scripts/layout_picture.tcl
@@ -32,7 +32,7 @@ LAYOUT_PICTURE := scripts/layout_picture.tcl
 include tools/tools.mk
 
 .PHONY: all check sim synth floorplan place cts route finish placed-def placed-netlist \
-  signoff-bench signoff-early floorplan-check layout-report eqcheck signoff signoff-frozen proof picture clean FORCE
+  signoff-bench signoff-early floorplan-check layout-report equiv equiv-placed signoff signoff-frozen proof picture clean FORCE
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a new checkout, whose files all
@@ -119,12 +119,12 @@ floorplan-check: placed-def
 	tclsh $(FLOORPLAN_CHECK) $(PLACED_DEF) $(FLOW_CONFIG)
 
 # Prove the placed netlist
-eqcheck-placed: placed-netlist
+equiv-placed: placed-netlist
 	$(call require,$(EQUIV_TOOL))
 	$(PROVE) $(PLACED_NETLIST) $(SYNTH_DIR)/hints $(EQUIV_DIR)-placed
 
 # Prove the last netlist of the layout, else the synthesized one
-eqcheck: $(SYNTH_NETLIST)
+equiv: $(SYNTH_NETLIST)
 	$(call require,$(EQUIV_TOOL))
 	$(PROVE) $$(ls $(RESULTS)/6_final.v $(PLACED_NETLIST) $(SYNTH_NETLIST) 2>/dev/null | head -n 1) \
 	  $(SYNTH_DIR)/hints $(EQUIV_DIR)
