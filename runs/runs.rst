@@ -222,3 +222,13 @@ area without the SRAMs.
      - 0
      - 18,136
      - ``e2-eco-signoff.rst``
+   * - V1
+     - release 1.0: make signoff with the release bars from a clean checkout of 75d3dc0
+     - 117,812 and 118,111
+     - +30.1 and +25.2 (sign-off)
+     - 0
+     - +7.3 and +7.0 (sign-off)
+     -
+     - 0
+     - 18,113 and 18,136
+     - ``v1-release.rst``
