@@ -41,9 +41,9 @@ banned cell.
    * - Setup, func, SS / TT / FF
      - +30.1 / +145.8 / +181.3
      - +25.2 / +143.0 / +180.2
-   * - Setup, shift, SS
-     - +4,811
-     - +4,766
+   * - Setup, shift, SS (worst of register and port paths)
+     - +4,773.9
+     - +4,766.1
    * - Hold, func and shift, SS / TT / FF
      - +21.5 / +13.2 / +7.3
      - +21.4 / +13.0 / +7.0

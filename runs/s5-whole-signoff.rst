@@ -49,16 +49,20 @@ structure, crossing and drop checks that failed in S4 pass here on the whole run
      - +4.8
    * - shift
      - SS
-     - +4,809
+     - +4,809.3 (+4,826.4 at a port)
      - +12.7
    * - shift
      - TT
-     - +5,038
+     - +5,038.1 (+5,032.8 at a port)
      - +11.3
    * - shift
      - FF
-     - +5,161
+     - +5,160.6 (+5,118.2 at a port)
      - +4.8
+
+The shift-mode setup figures count register paths alone. The figures at the ports come from a slack run
+on the same layout (its func figures equal S5's), because S5's own report is no longer on the build
+machine.
 
 Against the aim for the kit update (setup at least +15 ps at SS and hold at least +5 ps at FF), setup
 has 22 ps to spare and hold falls 0.2 ps short. The worst hold path at FF is a scan input of a

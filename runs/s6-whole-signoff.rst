@@ -52,16 +52,23 @@ with its figures, which later runs are compared with.
      - +7.3
    * - shift
      - SS
-     - +4,811
+     - +4,773.9
      - +21.5
    * - shift
      - TT
-     - +5,040
+     - +5,002.7
      - +13.2
    * - shift
      - FF
-     - +5,167
+     - +5,089.9
      - +7.3
+
+Each figure is the worst of the register and the port paths of its mode and corner, as
+``scripts/slack_table.py`` takes it from a report. The shift-mode setup first given here (+4,811, +5,040
+and +5,167 ps) counted the register paths alone, while the worst shift paths end at the register port's
+``cfg_rdata`` outputs. S6's report is no longer on the build machine, so the corrected shift figures are
+those of run V1, which judged the bit-identical routed DEF and gave every other figure of this table
+unchanged.
 
 Both aims for the kit update are met: setup at least +15 ps at SS and hold at least +5 ps at FF, in
 both modes.
