@@ -74,7 +74,7 @@ E2), in ps.
      - +7.3, +7.0
      - 182, 192
 
-Setup in shift mode went from +4,811 to +4,766 ps at SS. Every figure stays inside its limit, and the
+Setup in shift mode went from +4,773.9 to +4,766.1 ps at SS (run S6 as judged again in run V1, and run E2). Every figure stays inside its limit, and the
 ECO build keeps the project's margins for the update: setup at least +15 ps at SS and hold at least +5 ps
 at FF.
 
@@ -90,6 +90,6 @@ What went unchecked
 -------------------
 
 The ECO's sign-off reads the updated Liberty, which is the kit's own with the banned cells removed: their
-delays were not characterized again. The SRAMs keep their typical-only timing view and their estimated
-1.5 mW each. The sign-off command's DRC deck ran on 111 of the die's 552 windows, and takes the SRAMs as
+delays were not characterized again. The SRAMs keep their typical-only timing view, and their power is
+still their Liberty's plus the 1.5 mW each that the specification adds. The sign-off command's DRC deck ran on 111 of the die's 552 windows, and takes the SRAMs as
 black boxes. The extraction rules hold one model, so the three corners share the same parasitics.

@@ -364,16 +364,31 @@ Connect every strap from above, through V9. The block has no ring and no pin on 
 
    * - Figure
      - ECO build, run E2
-   * - Power at TT, bench workload, 1.5 mW for each SRAM
-     - 182.3 mW, of which 97.8 mW in the SRAMs
-   * - Current at 0.7 V
-     - about 260 mA
+   * - Power at TT, bench workload
+     - 182.3 mW
+   * - Of which standard cells
+     - 84.5 mW
+   * - Of which SRAMs, from their Liberty
+     - 70.8 mW (3.9 mW each)
+   * - Of which SRAMs, added by the specification
+     - 27.0 mW (1.5 mW each)
+   * - Current at 0.7 V, whole block
+     - 260.4 mA
+   * - Current without the SRAMs' Liberty power
+     - 159.3 mA
+   * - Current without any SRAM power
+     - 120.7 mA
    * - Static drop inside the block, VDD and VSS
      - 1.07% (7.46 mV) and 0.90% (6.27 mV)
 
 The block's own drop was computed with ideal supplies on every one of its M9 pin shapes, against a limit
 of 3% on each rail. The drop in your grid and bumps comes on top of it, so you must feed the M9 straps
 densely (the specification, section Power grid, gives the block's grid).
+
+The power and current figures come from the sign-off command's report of run E2 and were split with
+``scripts/power_split.py``. The block's figure holds each SRAM's power from its Liberty tables and, on
+top of it, the 1.5 mW that the specification adds for each SRAM. If your chip budget already counts the SRAMs from their Liberty, add 159.3 mA for the block. If
+it counts them from an estimate of its own, add 120.7 mA. Otherwise use the whole 260.4 mA.
 
 Routing over the block
 ----------------------
@@ -435,8 +450,8 @@ What was not checked
 
 * The sign-off command's DRC deck ran on 111 of the die's 552 windows in each whole run, and took the
   SRAMs as black boxes with their LEF pins.
-* The SRAMs have a typical-only timing view, which the sign-off command derates, and their power is an
-  estimate of 1.5 mW each.
+* The SRAMs have a typical-only timing view, which the sign-off command derates. Their power is their
+  Liberty's plus 1.5 mW each, and was not compared with any other model.
 * The timing models were not compared with flat timing of the block inside a chip. Keep some hold margin
   at the block's ports until that has been done.
 * The models are of the functional mode. Time the shift mode with the shift constraints, the netlist and

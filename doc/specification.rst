@@ -383,7 +383,9 @@ with every pin on the left edge in M4 and M1 to M4 blocked over the whole macro.
 typical only, so sign-off derates it by 10%. It gives read data 218 ps after the clock and needs 50 ps of
 setup and hold on every input. The kit's simulation model ORs each written word into the old one, so the
 project uses its own model (``sim/fakeram_256x64.sv``), in which a write stores the word and every access
-returns the old word. The macros have no power model, and sign-off adds 1.5 mW for each.
+returns the old word. The macro's Liberty has internal power tables and 129 uW of leakage, which give
+3.9 mW a macro on the bench workload at TT, and sign-off adds 1.5 mW a macro on top of that. A power
+figure of the block therefore holds 5.4 mW for each SRAM (97.8 mW of the 181.5 mW of run S6).
 
 Floorplan
 ---------
@@ -438,8 +440,8 @@ M8 are both horizontal. Over each SRAM a macro grid of M5 straps at 4.32 um cros
 pins. The vias between M6 and M7 and between M8 and M9 use a wider cut pitch, since the default arrays
 break the kit's via spacing rules. Signals never use M8 or M9.
 
-Static IR drop must stay within 3% of the supply on each rail, with 1.5 mW for each SRAM, because the
-macros have no power model.
+Static IR drop must stay within 3% of the supply on each rail. It is computed from the same power as
+the block's figure, with each SRAM's Liberty power plus 1.5 mW.
 
 Clock tree
 ----------
