@@ -2,14 +2,33 @@
 
 SHELL := /bin/bash
 
+# Speed grade
+# GRADE=1410 is the 1.41 GHz block of release 1.0. GRADE=1500 builds the 1,500 MHz grade on the
+# updated kit, in build/g1500, through a copy of the platform that holds the kit's new files.
+GRADE ?= 1410
+ifeq ($(GRADE),1410)
+BUILD := build
 DESIGN_JSON := design.json
+SIGNOFF_CONFIG := signoff/paola_mca.toml
+unexport PLATFORM_DIR
+else ifeq ($(GRADE),1500)
+BUILD := build/g1500
+DESIGN_JSON := designs/paola_mca_1500.json
+SIGNOFF_CONFIG := signoff/paola_mca_1500.toml
+KIT_PLATFORM := build/kit/platform
+KIT_STAMP := build/kit/platform.sha256
+export PLATFORM_DIR := $(abspath $(KIT_PLATFORM))
+else
+$(error unknown GRADE '$(GRADE)', expected 1410 or 1500)
+endif
+export PAOLA_GRADE := $(GRADE)
+
 SDC_FILE := constraints/paola_mca.sdc
 FLOW_CONFIG := flow/config.mk
 ROUTE_CONFIG := flow/route.mk
 ROUTE_SCRIPTS := $(addprefix flow/,cts_prepare.tcl cts_repair.tcl clock_trunk.tcl clock_balance.tcl \
   grt_prepare.tcl grt_report.tcl stage_report.tcl final_report.tcl)
 PLACE_SCRIPTS := $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl))
-SIGNOFF_CONFIG := signoff/paola_mca.toml
 
 # Read the design description
 design_field = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN_JSON)"))$(1); print(" ".join(value) if isinstance(value, list) else value)' 2>/dev/null)
@@ -17,14 +36,14 @@ TOP := $(call design_field,["top"])
 RTL_FILES := $(call design_field,["files"])
 
 # Build folders
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-SIM_DIR := build/sim
-FLOW_WORK := build/flow
+SIM_DIR := $(BUILD)/sim
+FLOW_WORK := $(BUILD)/flow
 RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/base
 PLACED_DEF := $(RESULTS)/3_place.odb.def
 PLACED_NETLIST := $(RESULTS)/3_place.odb.v
-EQUIV_DIR := build/equiv
+EQUIV_DIR := $(BUILD)/equiv
 FLOORPLAN_CHECK := scripts/check_floorplan.tcl
 LAYOUT_REPORT := scripts/layout_report.tcl
 LAYOUT_PICTURE := scripts/layout_picture.tcl
@@ -32,12 +51,13 @@ LAYOUT_PICTURE := scripts/layout_picture.tcl
 include tools/tools.mk
 
 .PHONY: all check sim synth floorplan place cts route finish placed-def placed-netlist \
-  signoff-bench signoff-early floorplan-check layout-report equiv equiv-placed signoff signoff-frozen proof picture clean FORCE
+  signoff-bench signoff-early floorplan-check layout-report equiv equiv-placed signoff signoff-frozen proof picture \
+  kit-platform clean FORCE
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a new checkout, whose files all
 # have new dates, does not redo a stage whose inputs are the same.
-STAMP_DIR := build/stamps
+STAMP_DIR := $(BUILD)/stamps
 stamp = @mkdir -p $(STAMP_DIR); sha256sum $(2) > $(1).new; \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
 
@@ -51,13 +71,13 @@ sim: $(DESIGN_JSON)
 	$(SIMULATE)
 
 signoff-bench: $(DESIGN_JSON)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-$(STAMP_DIR)/synth.sha256: FORCE
-	$(call stamp,$@,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILE) tools/synth.tcl)
+$(STAMP_DIR)/synth.sha256: $(KIT_STAMP) FORCE
+	$(call stamp,$@,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(KIT_STAMP))
 
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha256
 	$(call require,$(SYNTH_TOOL))
@@ -67,7 +87,7 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha256
 # Layout
 # A new netlist, SDC or placement setting starts the layout over, since the flow tracks none of them.
 $(STAMP_DIR)/layout.sha256: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$@,$(SYNTH_NETLIST) $(SDC_FILE) $(FLOW_CONFIG) $(PLACE_SCRIPTS) tools/tools.mk)
+	$(call stamp,$@,$(SYNTH_NETLIST) $(SDC_FILE) $(FLOW_CONFIG) $(PLACE_SCRIPTS) tools/tools.mk $(KIT_STAMP))
 
 $(RESULTS)/1_2_yosys.v: $(STAMP_DIR)/layout.sha256
 	rm -rf $(FLOW_WORK)/results/asap7/$(TOP) $(FLOW_WORK)/logs/asap7/$(TOP) \
@@ -113,7 +133,7 @@ placed-netlist: place
 
 # Checks on the layout
 signoff-early: placed-def
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 floorplan-check: placed-def
 	tclsh $(FLOORPLAN_CHECK) $(PLACED_DEF) $(FLOW_CONFIG)
@@ -165,6 +185,24 @@ proof:
 
 # Kit update and its ECO
 -include eco/eco.mk
+
+# Platform on the updated kit
+# Its Liberty, wire values and extraction rules are the kit update's, and the rest links to the
+# installed platform. It is made again only when the kit's files change.
+kit-platform: kit-update
+	@sum=$$(cat $(KIT_DIR)/lib/*.lib $(KIT_DIR)/setRC.tcl $(KIT_DIR)/rcx_patterns.rules scripts/kit_platform.sh | sha256sum); \
+	if [ "$$sum" != "$$(cat $(KIT_DIR)/platform.sha256 2>/dev/null)" ]; then \
+	  scripts/kit_platform.sh $(KIT_DIR) $(FLOW_HOME)/platforms/asap7 $(KIT_DIR)/platform && echo "$$sum" > $(KIT_DIR)/platform.sha256; \
+	fi
+
+ifdef KIT_PLATFORM
+$(KIT_STAMP): FORCE
+	$(MAKE) --no-print-directory GRADE=1410 kit-platform
+endif
+
+# Any target for the 1,500 MHz grade, for example make grade-finish
+grade-%: FORCE
+	$(MAKE) --no-print-directory GRADE=1500 $*
 
 clean:
 	rm -rf $(SYNTH_DIR) $(SIM_DIR) $(FLOW_WORK) $(EQUIV_DIR)

@@ -12,9 +12,21 @@ if {$mode ni {func shift}} {
   error "paola_mca.sdc: unknown mode '$mode', expected func or shift"
 }
 
+# Select speed grade
+if {[info exists ::PAOLA_GRADE]} {
+  set grade $::PAOLA_GRADE
+} elseif {[info exists ::env(PAOLA_GRADE)]} {
+  set grade $::env(PAOLA_GRADE)
+} else {
+  set grade 1410
+}
+if {$grade ni {1410 1500}} {
+  error "paola_mca.sdc: unknown grade '$grade', expected 1410 or 1500"
+}
+
 # Core clock
 if {$mode eq "func"} {
-  set clk_period 709
+  set clk_period [dict get {1410 709 1500 667} $grade]
 } else {
   set clk_period 10000
 }

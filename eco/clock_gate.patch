@@ -33,26 +33,3 @@ diff -ruN a/sim/ICGx1_ASAP7_75t_R.sv b/sim/ICGx1_ASAP7_75t_R.sv
 -  assign GCLK = CLK & enable_latched;
 -
 -endmodule
-diff -ruN a/sim/ICGx2_ASAP7_75t_R.sv b/sim/ICGx2_ASAP7_75t_R.sv
---- a/sim/ICGx2_ASAP7_75t_R.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/sim/ICGx2_ASAP7_75t_R.sv
-@@ -0,0 +1,19 @@
-+// Clock-gate cell model for RTL simulation
-+module ICGx2_ASAP7_75t_R (
-+  output logic GCLK,
-+  input  logic ENA,
-+  input  logic SE,
-+  input  logic CLK
-+);
-+
-+  logic enable_latched;
-+
-+  always_latch begin
-+    if (!CLK) begin
-+      enable_latched = ENA | SE;
-+    end
-+  end
-+
-+  assign GCLK = CLK & enable_latched;
-+
-+endmodule

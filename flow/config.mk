@@ -47,5 +47,13 @@ export SCAN_CHAINS       = 16
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Speed grade
+# The 1,500 MHz grade reads the updated kit through PLATFORM_DIR, which the build sets, and bars its
+# don't-use cells in every step that sizes cells.
+ifeq ($(PAOLA_GRADE),1500)
+export FOOTPRINT_TCL     = $(LAYOUT_DIR)/dont_use.tcl
+export DONT_USE_EVERY_STEP = 1
+endif
+
 # Clock tree, routing and finishing
 include $(LAYOUT_DIR)/route.mk

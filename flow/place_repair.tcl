@@ -1,5 +1,10 @@
 # Placed timing repair
 
+# Bar the don't-use cells in this session
+if {[env_var_equals DONT_USE_EVERY_STEP 1]} {
+  source $::env(LAYOUT_DIR)/dont_use.tcl
+}
+
 # Repair setup at the slow corner and legalize again
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose

@@ -96,6 +96,9 @@ if {![namespace exists ::ord]} {
 
 set project [file normalize [file join [file dirname [info script]] ..]]
 set platform $::env(FLOW_HOME)/platforms/asap7
+if {[info exists ::env(PLATFORM_DIR)] && $::env(PLATFORM_DIR) ne ""} {
+  set platform $::env(PLATFORM_DIR)
+}
 set ::env(PLATFORM_DIR) $platform
 set corner $::env(CLOCK_CORNER)
 
