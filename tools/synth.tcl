@@ -6,6 +6,9 @@ if {$top eq "" || $out_dir eq "" || $sdc_file eq "" || ![llength $rtl_files]} {
   error "usage: gatesyn tools/synth.tcl TOP OUT_DIR SDC RTL_FILE.."
 }
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
+if {[info exists ::env(PLATFORM_DIR)] && $::env(PLATFORM_DIR) ne ""} {
+  set platform_dir $::env(PLATFORM_DIR)
+}
 set lib_dir $platform_dir/lib/NLDM
 file mkdir $out_dir
 set_thread_count 4
@@ -35,8 +38,15 @@ flow_source $platform_dir/setRC.tcl
 
 # Bar cells that the back end can't take
 # DFFHQx4 and DFFLQx4 have no scan twin, and no scan flop has an asynchronous reset.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFLQN* DFFASRHQN* DHL* DLL*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFLQN* DFFASRHQN* DHL* DLL*}
+if {[info exists ::env(SYNTH_DONT_USE)]} {
+  set dont_use $::env(SYNTH_DONT_USE)
+}
+set_dont_use $dont_use
 set clock_gate_cell ICGx1_ASAP7_75t_R
+if {[info exists ::env(SYNTH_CLOCK_GATE)]} {
+  set clock_gate_cell $::env(SYNTH_CLOCK_GATE)
+}
 unset_dont_use $clock_gate_cell
 
 # Set ties

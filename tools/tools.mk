@@ -7,7 +7,15 @@ require = @command -v $(1) >/dev/null || { echo "$(1) is not installed"; exit 1;
 
 # Synthesis
 SYNTH_TOOL := gatesyn
-SYNTHESIZE = gatesyn tools/synth.tcl $(TOP) $(SYNTH_DIR) $(SDC_FILE) $(RTL_FILES)
+SYNTHESIZE = $(SYNTH_GRADE_ENV) gatesyn tools/synth.tcl $(TOP) $(SYNTH_DIR) $(SDC_FILE) $(RTL_FILES)
+
+# Cells for the 1,500 MHz grade
+# The updated kit's Liberty has no banned cell, so no step can map one. The list bars only what the
+# back end can't take, and every step that sizes cells applies it.
+ifeq ($(GRADE),1500)
+GRADE_DONT_USE := SDF* ICG* DFFHQx4* DFFLQ* DFFLQN* DFFASRHQN* DHL* DLL*
+SYNTH_GRADE_ENV = SYNTH_DONT_USE="$(GRADE_DONT_USE)" SYNTH_CLOCK_GATE=ICGx2_ASAP7_75t_R
+endif
 
 # Simulation of the testbench
 SIM_TOOL := poppy
@@ -24,6 +32,9 @@ PROVE = tclsh tools/eqcheck.tcl $(DESIGN_JSON)
 PNR_TOOL := laypnr
 
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+ifeq ($(GRADE),1500)
+FLOW_DONT_USE := $(GRADE_DONT_USE)
+endif
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(shell command -v laypnr) \
