@@ -21,4 +21,14 @@ read_sdc $::env(HANDOFF_SDC)
 
 # Write them without variables or helpers
 write_sdc $::env(HANDOFF_OUT)
-puts "Wrote $::env(HANDOFF_OUT)"
+
+# Name the port driver by its cell alone
+# write_sdc names the first corner's library, so the file would not read in a TT or FF session.
+set channel [open $::env(HANDOFF_OUT)]
+set text [read $channel]
+close $channel
+set count [regsub -all -line {^(set_driving_cell\s.*)-library\s+\S+\s} $text {\1} text]
+set channel [open $::env(HANDOFF_OUT) w]
+puts -nonewline $channel $text
+close $channel
+puts "Wrote $::env(HANDOFF_OUT), $count drivers named by cell alone"
