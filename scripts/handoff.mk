@@ -54,8 +54,13 @@ EXTRACTION_MODEL_SS ?= 0
 EXTRACTION_MODEL_TT ?= 0
 EXTRACTION_MODEL_FF ?= 0
 
+# Timing model of a mode and corner
+# The func models keep the names that they had before the shift models came.
+model_file = $(HANDOFF_DIR)/$(TOP)_$(if $(filter func,$(1)),,$(1)_)$(2).lib
+
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _pins.csv _signoff.odb _signoff.def \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call model_file,$(mode),$(corner))))
 
 .PHONY: handoff handoff-check
 
@@ -116,12 +121,19 @@ $(HANDOFF_DIR)/$(TOP)_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/
 	$(call read_back,scripts/handoff_sdc_read.tcl,HANDOFF_SDC=$@ HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
 	  HANDOFF_LIBS="$(HANDOFF_LIBS_SS)")
 
-# Timing models of the func mode, one corner a session
+# Timing models, one mode and corner a session
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/$(TOP)_func.sdc scripts/handoff_liberty.tcl $(HANDOFF_SCRIPTS)
 	$(call require,$(VIEW_TOOL))
 	$(call view_session,scripts/handoff_liberty.tcl,HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" \
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef HANDOFF_SDC=$(HANDOFF_DIR)/$(TOP)_func.sdc \
-	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/$(TOP)_$*_model.sdc)
+	  HANDOFF_LIBRARY=$(TOP)_$* HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/$(TOP)_$*_model.sdc)
+
+$(HANDOFF_DIR)/$(TOP)_shift_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/$(TOP)_shift.sdc scripts/handoff_liberty.tcl \
+    $(HANDOFF_SCRIPTS)
+	$(call require,$(VIEW_TOOL))
+	$(call view_session,scripts/handoff_liberty.tcl,HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef HANDOFF_SDC=$(HANDOFF_DIR)/$(TOP)_shift.sdc \
+	  HANDOFF_LIBRARY=$(TOP)_shift_$* HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/$(TOP)_shift_$*_model.sdc)
 
 # Pin order
 $(HANDOFF_DIR)/$(TOP)_pins.csv: $(HANDOFF_STAMP) scripts/handoff_pins.tcl $(HANDOFF_SCRIPTS)

@@ -53,11 +53,20 @@ proc compare {view names} {
   judge {$detail eq ""} "$view: [dict size $names] pins for [llength $::ports] netlist ports$detail"
 }
 
+# Timing models by mode and corner
+# The func models have no mode in their names.
+set models {}
+foreach mode $modes {
+  foreach corner $corners {
+    lappend models $folder/${top}_[expr {$mode eq "func" ? "" : "${mode}_"}]$corner.lib
+  }
+}
+
 # Find every view
 set views [list $folder/$top.gds $folder/$top.lef $folder/$top.v $folder/${top}_pins.csv \
-  $folder/${top}_signoff.odb $folder/${top}_signoff.def]
+  $folder/${top}_signoff.odb $folder/${top}_signoff.def {*}$models]
 foreach corner $corners {
-  lappend views $folder/${top}_$corner.lib $folder/${top}_$corner.spef
+  lappend views $folder/${top}_$corner.spef
 }
 foreach mode $modes {
   lappend views $folder/${top}_$mode.sdc
@@ -106,8 +115,7 @@ if {[file exists $lef]} {
 }
 
 # Pins of each timing model, with the clocks
-foreach corner $corners {
-  set liberty $folder/${top}_$corner.lib
+foreach liberty $models {
   if {![file exists $liberty]} {
     continue
   }
@@ -122,6 +130,8 @@ foreach corner $corners {
       lappend clock_pins $pin
     }
   }
+  set library [file rootname [file tail $liberty]]
+  judge {[regexp "library\\s*\\(\\s*\"?$library\"?\\s*\\)" $text]} "[file tail $liberty] is library $library"
   judge {[regexp "cell\\s*\\(\\s*\"?$top\"?\\s*\\)" $text]} "[file tail $liberty] holds cell $top"
   compare [file tail $liberty] $names
   foreach clock $clocks {

@@ -1,4 +1,4 @@
-# Timing model of one corner
+# Timing model of one mode and corner
 
 source [file join [file dirname [info script]] handoff_load.tcl]
 set corner $::env(HANDOFF_CORNER)
@@ -30,5 +30,5 @@ close $target
 read_sdc $model_sdc
 
 # Write the model
-write_timing_model -library_name ${design}_$corner -cell_name $design $::env(HANDOFF_OUT)
+write_timing_model -library_name $::env(HANDOFF_LIBRARY) -cell_name $design $::env(HANDOFF_OUT)
 puts "Wrote $::env(HANDOFF_OUT)"
