@@ -1,6 +1,11 @@
 # Hand-off views
 
-HANDOFF_DIR ?= build/handoff
+# Build of the views
+# GRADE=1500 with BUILD=build/g1500 takes the 1,500 MHz grade's routed database from that build. The
+# constraints read the grade from PAOLA_GRADE, which every session gets.
+GRADE ?= 1410
+BUILD ?= build
+HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_STAMP = $(HANDOFF_DIR)/inputs.sha256
@@ -11,12 +16,14 @@ HANDOFF_THREADS := 4
 HANDOFF_SCRIPTS := scripts/handoff_load.tcl scripts/handoff_libraries.tcl
 
 # Databases
-# The views come from the ECO's database once it exists. The signed-off copies always come from the
-# frozen design.
-FROZEN_DB := $(RESULTS)/6_final.odb
-FROZEN_DEF := $(RESULTS)/6_final.def
-ECO_DB := $(firstword $(wildcard build/eco/$(TOP)_eco.odb build/eco/$(TOP)_eco.def))
-HANDOFF_DB ?= $(firstword $(ECO_DB) $(FROZEN_DB))
+# The 1.41 GHz views come from the ECO's database once it exists, and every grade's signed-off copies
+# from its own routed database.
+FROZEN_DB := $(BUILD)/flow/results/asap7/$(TOP)/base/6_final.odb
+FROZEN_DEF := $(BUILD)/flow/results/asap7/$(TOP)/base/6_final.def
+ifeq ($(GRADE),1410)
+  HANDOFF_ECO_DB := $(firstword $(wildcard build/eco/$(TOP)_eco.odb build/eco/$(TOP)_eco.def))
+endif
+HANDOFF_DB ?= $(firstword $(HANDOFF_ECO_DB) $(FROZEN_DB))
 HANDOFF_GDS ?= $(basename $(HANDOFF_DB)).gds
 
 # Kit
@@ -62,6 +69,9 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _pins.csv _signo
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call model_file,$(mode),$(corner))))
 
+# Variables of every session
+HANDOFF_ENV = PAOLA_GRADE=$(GRADE) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_TOP=$(TOP)
+
 .PHONY: handoff handoff-check
 
 handoff: $(HANDOFF_VIEWS)
@@ -78,7 +88,7 @@ $(HANDOFF_STAMP): FORCE
 # Run a view script in a session of its own
 # $(1) script, $(2) further variables
 view_session = @echo "handoff: writing $@"; mkdir -p $(HANDOFF_LOGS); start=$$SECONDS; \
-  env PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_TOP=$(TOP) HANDOFF_OUT=$@ $(2) \
+  env $(HANDOFF_ENV) HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_OUT=$@ $(2) \
   $(VIEW_SHELL) $(1) > $(HANDOFF_LOGS)/$(notdir $@).log 2>&1 \
   || { rm -f $@; tail -n 20 $(HANDOFF_LOGS)/$(notdir $@).log; echo "handoff: $@ FAILED"; exit 1; }; \
   test -s $@ || { echo "handoff: $@ was not written"; exit 1; }; \
@@ -87,7 +97,7 @@ view_session = @echo "handoff: writing $@"; mkdir -p $(HANDOFF_LOGS); start=$$SE
 # Read a view back in a session of its own, and remove it unless it passes
 # $(1) script, $(2) further variables
 read_back = @log=$(HANDOFF_LOGS)/$(notdir $@).read.log; \
-  env PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_TOP=$(TOP) $(2) $(VIEW_SHELL) $(1) > $$log 2>&1; status=$$?; \
+  env $(HANDOFF_ENV) $(2) $(VIEW_SHELL) $(1) > $$log 2>&1; status=$$?; \
   grep -E '^(Abstract|Clocks|PASS|FAIL)' $$log; \
   grep -q '^PASS' $$log && [ $$status -eq 0 ] || { rm -f $@; echo "handoff: $@ does not read back (log $$log)"; exit 1; }
 
