@@ -9,6 +9,7 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_STAMP = $(HANDOFF_DIR)/inputs.sha256
+HANDOFF_COMPARE = $(HANDOFF_WORK)/compare
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_CLOCKS := clk cfg_clk
@@ -72,7 +73,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _pins.csv _signo
 # Variables of every session
 HANDOFF_ENV = PAOLA_GRADE=$(GRADE) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_TOP=$(TOP)
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check handoff-compare handoff-compare-negative
 
 handoff: $(HANDOFF_VIEWS)
 	@echo "handoff: views of $(HANDOFF_DB) in $(HANDOFF_DIR)"
@@ -165,3 +166,59 @@ $(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_STAMP) scripts/handoff_netlist.tcl $(HANDOFF_
 # Agreement of the views
 handoff-check:
 	tclsh scripts/handoff_check.tcl $(HANDOFF_DIR) $(TOP) "$(HANDOFF_CORNERS)" "$(HANDOFF_MODES)" "$(HANDOFF_CLOCKS)"
+
+# Models against flat timing
+# A model's slack at each port group may lie this far, in ps, from the flat netlist's. The integration
+# guide derives it in its section Timing models against flat timing.
+HANDOFF_TOLERANCE := 3
+
+# Time a view's ports in a session of its own
+# $(1) view, $(2) mode, $(3) corner, $(4) model
+timing_session = @echo "handoff-compare: timing the $(1) view, $(2) mode, $(3)"; mkdir -p $(dir $@) $(HANDOFF_LOGS); \
+  log=$(HANDOFF_LOGS)/compare_$(subst /,_,$(patsubst $(HANDOFF_COMPARE)/%,%,$@)).log; \
+  env $(HANDOFF_ENV) HANDOFF_VIEW=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_LIBS="$(HANDOFF_LIBS_$(3))" \
+    HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$(3).spef \
+    HANDOFF_SDC=$(HANDOFF_DIR)/$(TOP)_$(2).sdc HANDOFF_MODEL=$(4) HANDOFF_FLAT=$(HANDOFF_COMPARE)/$(2)_$(3)_flat.txt \
+    HANDOFF_OUT=$@ $(VIEW_SHELL) scripts/handoff_timing.tcl > $$log 2>&1 \
+  || { rm -f $@; tail -n 20 $$log; echo "handoff-compare: $@ FAILED"; exit 1; }; \
+  test -s $@ || { echo "handoff-compare: $@ was not written"; exit 1; }
+
+# $(1) mode, $(2) corner
+define compare_rules
+$(HANDOFF_COMPARE)/$(1)_$(2)_flat.txt: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_$(2).spef $(HANDOFF_DIR)/$(TOP)_$(1).sdc \
+    scripts/handoff_timing.tcl scripts/handoff_libraries.tcl
+	$$(call require,$$(VIEW_TOOL))
+	$$(call timing_session,flat,$(1),$(2),)
+
+$(HANDOFF_COMPARE)/$(1)_$(2)_model.txt: $(HANDOFF_COMPARE)/$(1)_$(2)_flat.txt $(call model_file,$(1),$(2))
+	$$(call require,$$(VIEW_TOOL))
+	$$(call timing_session,model,$(1),$(2),$(call model_file,$(1),$(2)))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call compare_rules,$(mode),$(corner)))))
+
+handoff-compare: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(HANDOFF_COMPARE)/$(mode)_$(corner)_model.txt)) scripts/handoff_compare.tcl
+	tclsh scripts/handoff_compare.tcl $(HANDOFF_COMPARE) "$(HANDOFF_MODES)" "$(HANDOFF_CORNERS)" $(HANDOFF_TOLERANCE)
+
+# Comparison of a model with 10 ps added to the clock-to-output arcs of the rpt_* outputs
+# It passes only when exactly the rpt_* output rows fail.
+NEGATIVE_DIR = $(HANDOFF_COMPARE)/negative
+
+$(NEGATIVE_DIR)/$(TOP)_SS.lib: $(HANDOFF_DIR)/$(TOP)_SS.lib scripts/handoff_model_edit.tcl
+	@mkdir -p $(dir $@)
+	tclsh scripts/handoff_model_edit.tcl $< $@ 'rpt_*' 10
+
+$(NEGATIVE_DIR)/func_SS_model.txt: $(HANDOFF_COMPARE)/func_SS_flat.txt $(NEGATIVE_DIR)/$(TOP)_SS.lib
+	$(call require,$(VIEW_TOOL))
+	$(call timing_session,model,func,SS,$(NEGATIVE_DIR)/$(TOP)_SS.lib)
+
+handoff-compare-negative: $(NEGATIVE_DIR)/func_SS_model.txt scripts/handoff_compare.tcl
+	@cp $(HANDOFF_COMPARE)/func_SS_flat.txt $(NEGATIVE_DIR)/func_SS_flat.txt
+	@log=$(NEGATIVE_DIR)/compare.log; \
+	tclsh scripts/handoff_compare.tcl $(NEGATIVE_DIR) func SS $(HANDOFF_TOLERANCE) > $$log; status=$$?; cat $$log; \
+	failed=$$(awk '/ FAIL$$/ {sub(/ +[-0-9.]+ .*$$/, ""); gsub(/ +/, " "); print}' $$log | sort | paste -sd ';'); \
+	if [ $$status -ne 0 ] && [ "$$failed" = "rpt_* out hold;rpt_* out setup" ]; then \
+	  echo "PASS handoff-compare-negative: the edited model fails at exactly $$failed"; \
+	else \
+	  echo "FAIL handoff-compare-negative: exit $$status, failed rows '$$failed'"; exit 1; \
+	fi
