@@ -49,7 +49,7 @@ proc compare_views {mode corner flat_path model_path} {
   }
   puts ""
   puts "$mode mode, $corner: slack in ps, tolerance $tolerance ps"
-  puts [format "%-15s %-5s %9s %7s %9s %9s %7s %9s %9s  %s" Group Check Flat Credit "Flat-cr" Model Diff \
+  puts [format "%-15s %-5s %9s %7s %9s %9s %7s %9s %9s  %s" Group Check Flat Credit "No credit" Model Diff \
     "Out flat" "Out model" Result]
   foreach key [dict keys $flat] {
     lassign $key group check
