@@ -37,6 +37,9 @@ agree with each other.
    * - Timing models
      - ``paola_mca_SS.lib``, ``paola_mca_TT.lib``, ``paola_mca_FF.lib``
      - chip timing in the functional mode, one corner each
+   * - Timing models, scan shift
+     - ``paola_mca_shift_SS.lib``, ``paola_mca_shift_TT.lib``, ``paola_mca_shift_FF.lib``
+     - chip timing in scan shift, one corner each
    * - Parasitics
      - ``paola_mca_SS.spef``, ``paola_mca_TT.spef``, ``paola_mca_FF.spef``
      - flat timing of the chip with the block's netlist
@@ -55,6 +58,15 @@ database once that exists (``build/eco/paola_mca_eco.odb`` or ``.def``) and the 
 database until then. The layout view is the GDS beside that database (``HANDOFF_GDS``). The two copies
 always come from the frozen design. The database copy is in the router's own format, which OpenROAD
 cannot read, so give other tools the DEF.
+
+Each model is the cell ``paola_mca`` in a library named after its file (``paola_mca_shift_SS`` and so
+on). The func models keep the names that they had before the shift models were added.
+
+The 1,500 MHz grade will be a build of its own in ``build/g1500/``. ``make handoff GRADE=1500
+BUILD=build/g1500`` writes its views into ``build/g1500/handoff/`` from its routed database, with the
+same updated kit, and every session is given ``PAOLA_GRADE=1500``, which selects the grade's 667 ps
+clock in the constraints. The same variables apply to ``handoff-check`` and ``handoff-compare``. That
+build does not exist yet, so these targets have not been run for it.
 
 Outline and pins
 ----------------
@@ -405,10 +417,11 @@ there, and to the installed ASAP7 platform otherwise.
      - ``extract_parasitics`` with the kit's extraction rules and ``write_spef``, one session a corner
    * - Constraints
      - the project's constraints read with the mode set and the clock tree taken as built, with all three
-       corners and their parasitics loaded, then ``write_sdc``; read back on the netlist alone
+       corners and their parasitics loaded, then ``write_sdc``, with the port driver named by its cell
+       alone so that the file reads at every corner; read back on the netlist alone
    * - Timing models
      - ``write_timing_model`` in a session with one corner's libraries and parasitics, from the written
-       func constraints without their ``set_driving_cell`` lines
+       constraints of the mode without their ``set_driving_cell`` lines
    * - Abstract
      - ``write_abstract_lef -bloat_occupied_layers``; read back and compared with the pin list
    * - Netlist
@@ -424,11 +437,148 @@ otherwise count the clock ports' driver into every arc. The reference registers 
 constraints were chosen with all three corners loaded, so one file serves every corner.
 
 ``make handoff-check`` finds every view, and checks that each port of the netlist is a pin of the
-abstract, of each timing model and of the pin list, that each timing model has ``clk`` and ``cfg_clk``
-as clock pins, that each corner's parasitics name the block and hold nets, and that each mode's
-constraints create both clocks without a variable, ``proc`` or ``source``. It fails on a missing view,
-pin, clock or net. On the views of the ECO build it passed every item. On a copy with one abstract pin, one
-clock attribute and one corner's parasitics removed, it failed exactly these three.
+abstract, of each timing model and of the pin list, that each timing model is the cell ``paola_mca``
+in the library named after its file and has ``clk`` and ``cfg_clk`` as clock pins, that each corner's
+parasitics name the block and hold nets, and that each mode's constraints create both clocks without a
+variable, ``proc`` or ``source``. It fails on a missing view, pin, clock or net. On the views of the ECO
+build it passed every item. On a copy with one abstract pin, one clock attribute and one corner's
+parasitics removed, it failed exactly these three, and on a copy without one shift model and with
+another's library renamed, exactly those two (run H2).
+
+Timing models against flat timing
+---------------------------------
+
+``make handoff-compare`` times each timing model and the flat netlist with its parasitics under the
+same boundary constraints, and compares their slack at each group of ports. Each view, mode and corner
+is timed in a session of its own, with that corner's updated Liberty. Both sessions read the mode's
+hand-off constraints (clocks, uncertainty, derates, a ``BUFx2_ASAP7_75t_R`` driving each input and 4 fF
+on each output). The model is placed in a top with the block's ports. There its port delays count from
+the clock, and each is moved by the arrival at its reference register that the netlist session
+measured: the late arrival for input setup and output hold, the early one for input hold and output
+setup. The commands on the block's inner pins (the crossing bounds and the SRAM derates) are left out,
+because no port path passes them.
+
+A model and flat timing differ in two ways here. The model gives each pin a lumped capacitance where
+flat timing drives the port's net with its resistance, and it interpolates tables taken at eight slews
+(0 to about 320 ps) and four or five loads. Together they moved a group's slack by at most 1.63 ps on
+this block. The tolerance is 3 ps, about twice that and under half the block's hold margin of 7.0 ps
+at FF (run E2). A group outside it, or a group that has a path in one view only, fails the target, and
+so does a missing or unreadable result.
+
+Flat timing of an output takes credit for the clock path that the launching register shares with the
+reference register (6.9 to 31.6 ps, the most on ``cfg_*`` setup at SS). A model cannot carry that
+credit, and at your chip the capturing register does not share the block's trunk, so the model is
+compared with the flat slack without it. The model's figure is the one that your timer gives, and at FF
+it leaves 22.2 ps of hold at ``rpt_*``, against 33.8 ps in flat timing with the credit.
+
+The model's clock-to-output arcs are written without derate, and your timer derates them. Its setup
+and hold arcs already hold the block's derates of 0.95 and 1.05. The comparison ran with those derates
+on the model as well.
+
+The table gives the model's slack less the flat slack, setup and hold, in ps, for run H2 on the views
+of the ECO build. The figures are the same to 0.01 ps in the func and shift modes. At an output the two
+views have the same required time, so the difference is the clock-to-output difference with its sign
+turned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - SS
+     - TT
+     - FF
+   * - ``est_*`` inputs
+     - -0.38 / -0.23
+     - +0.05 / -0.08
+     - +0.17 / -0.22
+   * - ``rpt_ready``
+     - +0.16 / -0.30
+     - +0.24 / -0.35
+     - +0.35 / -0.48
+   * - ``cfg_*`` inputs
+     - -1.21 / -0.03
+     - -1.46 / -0.05
+     - -1.12 / -0.06
+   * - ``scan_in[14:0]``
+     - -0.89 / +0.07
+     - -0.85 / +0.09
+     - -0.87 / +0.48
+   * - ``scan_in[15]``
+     - -1.50 / +1.49
+     - -1.48 / +1.57
+     - -1.59 / +1.63
+   * - ``est_ready``
+     - -0.82 / +0.24
+     - -0.62 / +0.29
+     - -0.94 / +0.38
+   * - ``rpt_*`` outputs
+     - -1.03 / -0.12
+     - -0.78 / +0.11
+     - -0.81 / +0.24
+   * - ``cfg_*`` outputs
+     - -0.50 / -0.10
+     - -0.12 / +0.02
+     - -0.13 / -0.14
+   * - ``scan_out[14:0]``
+     - -0.79 / -0.11
+     - -0.59 / +0.11
+     - -0.63 / +0.24
+   * - ``scan_out[15]``
+     - -0.39 / -0.11
+     - -0.37 / -0.09
+     - -0.32 / -0.09
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Checks compared
+     - Largest difference, ps
+     - Result
+   * - func
+     - SS
+     - 20
+     - -1.50, ``scan_in[15]`` setup
+     - pass
+   * - func
+     - TT
+     - 20
+     - +1.57, ``scan_in[15]`` hold
+     - pass
+   * - func
+     - FF
+     - 20
+     - +1.63, ``scan_in[15]`` hold
+     - pass
+   * - shift
+     - SS
+     - 20
+     - -1.50, ``scan_in[15]`` setup
+     - pass
+   * - shift
+     - TT
+     - 20
+     - +1.57, ``scan_in[15]`` hold
+     - pass
+   * - shift
+     - FF
+     - 20
+     - +1.63, ``scan_in[15]`` hold
+     - pass
+
+Some checks are not compared, and the target lists each of them with its reason:
+
+* ``scan_en`` and ``scan_mode`` are held by case analysis in both modes, so neither view has a path
+  from them, and the models have no arc for them.
+* The resets have no hold check. Their setup check is a bound of one core period from the pin to the
+  first flop without clock latency, which a model cannot express, because its arcs hold the clock
+  insertion. The models read 147 to 573 ps more slack than the netlist there. Judge the reset bound on
+  the netlist. Your reset source needs no timing against the clocks (see Resets).
+
+``make handoff-compare-negative`` adds 10 ps to every clock-to-output table of the ``rpt_*`` pins in a
+copy of the SS model and compares that copy. It passes only when the comparison fails at exactly the
+``rpt_*`` output setup and hold, which it did (-11.53 and +9.38 ps).
 
 What was not checked
 --------------------
@@ -437,11 +587,12 @@ What was not checked
   SRAMs as black boxes with their LEF pins.
 * The SRAMs have a typical-only timing view, which the sign-off command derates, and their power is an
   estimate of 1.5 mW each.
-* The timing models were not compared with flat timing of the block inside a chip. Keep some hold margin
-  at the block's ports until that has been done.
-* The models are of the functional mode. Time the shift mode with the shift constraints, the netlist and
-  the parasitics. The models also leave out the exceptions with ``-to``, the crossing bounds into the
-  synchronizers, which makes them tighter, not looser.
+* The timing models were compared with flat timing of the block alone (run H2), not inside a chip, and
+  with the sign-off command's port drive and load only. Other drivers and loads fall elsewhere in the
+  models' tables and were not tried.
+* The models leave out the exceptions with ``-to``, the crossing bounds into the synchronizers, which
+  makes them tighter, not looser. No mode times ``scan_en`` or ``scan_mode``, so the tester must settle
+  them before the clock edges that depend on them.
 * The installed extraction rules hold one model, so the three corners' parasitics are the same file
   content. Corner spread of the wires is not in them.
 * The abstract carries no antenna figures, since the kit has no antenna rules.
