@@ -232,3 +232,14 @@ area without the SRAMs.
      - 0
      - 18,113 and 18,136
      - ``v1-release.rst``
+   * - H2
+     - hand-off timing models of both modes against flat timing of the ECO build, SS, TT and FF: all
+       within 1.63 ps (tolerance 3)
+     - 118,111
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``h2-model-comparison.rst``
