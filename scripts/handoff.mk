@@ -1,9 +1,15 @@
 # Hand-off views
 
-HANDOFF_DIR ?= build/handoff
+# Build of the views
+# GRADE=1500 with BUILD=build/g1500 takes the 1,500 MHz grade's routed database from that build. The
+# constraints read the grade from PAOLA_GRADE, which every session gets.
+GRADE ?= 1410
+BUILD ?= build
+HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_STAMP = $(HANDOFF_DIR)/inputs.sha256
+HANDOFF_COMPARE = $(HANDOFF_WORK)/compare
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_CLOCKS := clk cfg_clk
@@ -11,12 +17,14 @@ HANDOFF_THREADS := 4
 HANDOFF_SCRIPTS := scripts/handoff_load.tcl scripts/handoff_libraries.tcl
 
 # Databases
-# The views come from the ECO's database once it exists. The signed-off copies always come from the
-# frozen design.
-FROZEN_DB := $(RESULTS)/6_final.odb
-FROZEN_DEF := $(RESULTS)/6_final.def
-ECO_DB := $(firstword $(wildcard build/eco/$(TOP)_eco.odb build/eco/$(TOP)_eco.def))
-HANDOFF_DB ?= $(firstword $(ECO_DB) $(FROZEN_DB))
+# The 1.41 GHz views come from the ECO's database once it exists, and every grade's signed-off copies
+# from its own routed database.
+FROZEN_DB := $(BUILD)/flow/results/asap7/$(TOP)/base/6_final.odb
+FROZEN_DEF := $(BUILD)/flow/results/asap7/$(TOP)/base/6_final.def
+ifeq ($(GRADE),1410)
+  HANDOFF_ECO_DB := $(firstword $(wildcard build/eco/$(TOP)_eco.odb build/eco/$(TOP)_eco.def))
+endif
+HANDOFF_DB ?= $(firstword $(HANDOFF_ECO_DB) $(FROZEN_DB))
 HANDOFF_GDS ?= $(basename $(HANDOFF_DB)).gds
 
 # Kit
@@ -54,10 +62,18 @@ EXTRACTION_MODEL_SS ?= 0
 EXTRACTION_MODEL_TT ?= 0
 EXTRACTION_MODEL_FF ?= 0
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _pins.csv _signoff.odb _signoff.def \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+# Timing model of a mode and corner
+# The func models keep the names that they had before the shift models came.
+model_file = $(HANDOFF_DIR)/$(TOP)_$(if $(filter func,$(1)),,$(1)_)$(2).lib
 
-.PHONY: handoff handoff-check
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _pins.csv _signoff.odb _signoff.def \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call model_file,$(mode),$(corner))))
+
+# Variables of every session
+HANDOFF_ENV = PAOLA_GRADE=$(GRADE) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_TOP=$(TOP)
+
+.PHONY: handoff handoff-check handoff-compare handoff-compare-negative
 
 handoff: $(HANDOFF_VIEWS)
 	@echo "handoff: views of $(HANDOFF_DB) in $(HANDOFF_DIR)"
@@ -73,7 +89,7 @@ $(HANDOFF_STAMP): FORCE
 # Run a view script in a session of its own
 # $(1) script, $(2) further variables
 view_session = @echo "handoff: writing $@"; mkdir -p $(HANDOFF_LOGS); start=$$SECONDS; \
-  env PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_TOP=$(TOP) HANDOFF_OUT=$@ $(2) \
+  env $(HANDOFF_ENV) HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_OUT=$@ $(2) \
   $(VIEW_SHELL) $(1) > $(HANDOFF_LOGS)/$(notdir $@).log 2>&1 \
   || { rm -f $@; tail -n 20 $(HANDOFF_LOGS)/$(notdir $@).log; echo "handoff: $@ FAILED"; exit 1; }; \
   test -s $@ || { echo "handoff: $@ was not written"; exit 1; }; \
@@ -82,7 +98,7 @@ view_session = @echo "handoff: writing $@"; mkdir -p $(HANDOFF_LOGS); start=$$SE
 # Read a view back in a session of its own, and remove it unless it passes
 # $(1) script, $(2) further variables
 read_back = @log=$(HANDOFF_LOGS)/$(notdir $@).read.log; \
-  env PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_TOP=$(TOP) $(2) $(VIEW_SHELL) $(1) > $$log 2>&1; status=$$?; \
+  env $(HANDOFF_ENV) $(2) $(VIEW_SHELL) $(1) > $$log 2>&1; status=$$?; \
   grep -E '^(Abstract|Clocks|PASS|FAIL)' $$log; \
   grep -q '^PASS' $$log && [ $$status -eq 0 ] || { rm -f $@; echo "handoff: $@ does not read back (log $$log)"; exit 1; }
 
@@ -116,12 +132,19 @@ $(HANDOFF_DIR)/$(TOP)_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/
 	$(call read_back,scripts/handoff_sdc_read.tcl,HANDOFF_SDC=$@ HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
 	  HANDOFF_LIBS="$(HANDOFF_LIBS_SS)")
 
-# Timing models of the func mode, one corner a session
+# Timing models, one mode and corner a session
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/$(TOP)_func.sdc scripts/handoff_liberty.tcl $(HANDOFF_SCRIPTS)
 	$(call require,$(VIEW_TOOL))
 	$(call view_session,scripts/handoff_liberty.tcl,HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" \
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef HANDOFF_SDC=$(HANDOFF_DIR)/$(TOP)_func.sdc \
-	  HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/$(TOP)_$*_model.sdc)
+	  HANDOFF_LIBRARY=$(TOP)_$* HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/$(TOP)_$*_model.sdc)
+
+$(HANDOFF_DIR)/$(TOP)_shift_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/$(TOP)_shift.sdc scripts/handoff_liberty.tcl \
+    $(HANDOFF_SCRIPTS)
+	$(call require,$(VIEW_TOOL))
+	$(call view_session,scripts/handoff_liberty.tcl,HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$*.spef HANDOFF_SDC=$(HANDOFF_DIR)/$(TOP)_shift.sdc \
+	  HANDOFF_LIBRARY=$(TOP)_shift_$* HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/$(TOP)_shift_$*_model.sdc)
 
 # Pin order
 $(HANDOFF_DIR)/$(TOP)_pins.csv: $(HANDOFF_STAMP) scripts/handoff_pins.tcl $(HANDOFF_SCRIPTS)
@@ -143,3 +166,59 @@ $(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_STAMP) scripts/handoff_netlist.tcl $(HANDOFF_
 # Agreement of the views
 handoff-check:
 	tclsh scripts/handoff_check.tcl $(HANDOFF_DIR) $(TOP) "$(HANDOFF_CORNERS)" "$(HANDOFF_MODES)" "$(HANDOFF_CLOCKS)"
+
+# Models against flat timing
+# A model's slack at each port group may lie this far, in ps, from the flat netlist's. The integration
+# guide derives it in its section Timing models against flat timing.
+HANDOFF_TOLERANCE := 3
+
+# Time a view's ports in a session of its own
+# $(1) view, $(2) mode, $(3) corner, $(4) model
+timing_session = @echo "handoff-compare: timing the $(1) view, $(2) mode, $(3)"; mkdir -p $(dir $@) $(HANDOFF_LOGS); \
+  log=$(HANDOFF_LOGS)/compare_$(subst /,_,$(patsubst $(HANDOFF_COMPARE)/%,%,$@)).log; \
+  env $(HANDOFF_ENV) HANDOFF_VIEW=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_LIBS="$(HANDOFF_LIBS_$(3))" \
+    HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$(3).spef \
+    HANDOFF_SDC=$(HANDOFF_DIR)/$(TOP)_$(2).sdc HANDOFF_MODEL=$(4) HANDOFF_FLAT=$(HANDOFF_COMPARE)/$(2)_$(3)_flat.txt \
+    HANDOFF_OUT=$@ $(VIEW_SHELL) scripts/handoff_timing.tcl > $$log 2>&1 \
+  || { rm -f $@; tail -n 20 $$log; echo "handoff-compare: $@ FAILED"; exit 1; }; \
+  test -s $@ || { echo "handoff-compare: $@ was not written"; exit 1; }
+
+# $(1) mode, $(2) corner
+define compare_rules
+$(HANDOFF_COMPARE)/$(1)_$(2)_flat.txt: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_$(2).spef $(HANDOFF_DIR)/$(TOP)_$(1).sdc \
+    scripts/handoff_timing.tcl scripts/handoff_libraries.tcl
+	$$(call require,$$(VIEW_TOOL))
+	$$(call timing_session,flat,$(1),$(2),)
+
+$(HANDOFF_COMPARE)/$(1)_$(2)_model.txt: $(HANDOFF_COMPARE)/$(1)_$(2)_flat.txt $(call model_file,$(1),$(2))
+	$$(call require,$$(VIEW_TOOL))
+	$$(call timing_session,model,$(1),$(2),$(call model_file,$(1),$(2)))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call compare_rules,$(mode),$(corner)))))
+
+handoff-compare: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(HANDOFF_COMPARE)/$(mode)_$(corner)_model.txt)) scripts/handoff_compare.tcl
+	tclsh scripts/handoff_compare.tcl $(HANDOFF_COMPARE) "$(HANDOFF_MODES)" "$(HANDOFF_CORNERS)" $(HANDOFF_TOLERANCE)
+
+# Comparison of a model with 10 ps added to the clock-to-output arcs of the rpt_* outputs
+# It passes only when exactly the rpt_* output rows fail.
+NEGATIVE_DIR = $(HANDOFF_COMPARE)/negative
+
+$(NEGATIVE_DIR)/$(TOP)_SS.lib: $(HANDOFF_DIR)/$(TOP)_SS.lib scripts/handoff_model_edit.tcl
+	@mkdir -p $(dir $@)
+	tclsh scripts/handoff_model_edit.tcl $< $@ 'rpt_*' 10
+
+$(NEGATIVE_DIR)/func_SS_model.txt: $(HANDOFF_COMPARE)/func_SS_flat.txt $(NEGATIVE_DIR)/$(TOP)_SS.lib
+	$(call require,$(VIEW_TOOL))
+	$(call timing_session,model,func,SS,$(NEGATIVE_DIR)/$(TOP)_SS.lib)
+
+handoff-compare-negative: $(NEGATIVE_DIR)/func_SS_model.txt scripts/handoff_compare.tcl
+	@cp $(HANDOFF_COMPARE)/func_SS_flat.txt $(NEGATIVE_DIR)/func_SS_flat.txt
+	@log=$(NEGATIVE_DIR)/compare.log; \
+	tclsh scripts/handoff_compare.tcl $(NEGATIVE_DIR) func SS $(HANDOFF_TOLERANCE) > $$log; status=$$?; cat $$log; \
+	failed=$$(awk '/ FAIL$$/ {sub(/ +[-0-9.]+ .*$$/, ""); gsub(/ +/, " "); print}' $$log | sort | paste -sd ';'); \
+	if [ $$status -ne 0 ] && [ "$$failed" = "rpt_* out hold;rpt_* out setup" ]; then \
+	  echo "PASS handoff-compare-negative: the edited model fails at exactly $$failed"; \
+	else \
+	  echo "FAIL handoff-compare-negative: exit $$status, failed rows '$$failed'"; exit 1; \
+	fi
