@@ -12,7 +12,8 @@ DESIGN_JSON := design.json
 SIGNOFF_CONFIG := signoff/paola_mca.toml
 unexport PLATFORM_DIR
 else ifeq ($(GRADE),1500)
-BUILD := build/g1500
+GRADE_BUILD ?= build/g1500
+BUILD := $(GRADE_BUILD)
 DESIGN_JSON := designs/paola_mca_1500.json
 SIGNOFF_CONFIG := signoff/paola_mca_1500.toml
 KIT_PLATFORM := build/kit/platform

@@ -96,7 +96,7 @@ foreach net $tree_nets {
 # The 849 gates raise the SLVT share of instances by less than one point.
 set gates 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+  if {[[$inst getMaster] getName] in {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R}} {
     $inst swapMaster [$db findMaster ICGx2_ASAP7_75t_SL]
     incr gates
   }

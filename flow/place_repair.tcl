@@ -5,6 +5,33 @@ if {[env_var_equals DONT_USE_EVERY_STEP 1]} {
   source $::env(LAYOUT_DIR)/dont_use.tcl
 }
 
+# Size up the scan mode's inverters and buffers that drive long wires
+# scan_mode is a constant in every mode, so repair leaves its nets alone, but sign-off holds their pins
+# to the library slew limit. A minimum inverter on it reached 0.76 ns at SS over 58 um.
+if {[env_var_equals REPAIR_SCAN_MODE_NETS 1]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach iterm [[[$block findBTerm scan_mode] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^(INV|BUF)x[0-9p]+(_ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> kind flavor]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach sink [[[$inst findITerm Y] getNet] getITerms] {
+      lassign [[$sink getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span > 20.0} {
+      puts [format "Scan mode driver %s sized to %sx3 for %.1f um" [$inst getName] $kind $span]
+      $inst swapMaster [[ord::get_db] findMaster ${kind}x3$flavor]
+    }
+  }
+}
+
 # Repair setup at the slow corner and legalize again
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
