@@ -52,7 +52,7 @@ LAYOUT_PICTURE := scripts/layout_picture.tcl
 include tools/tools.mk
 
 .PHONY: all check sim synth floorplan place cts route finish placed-def placed-netlist \
-  signoff-bench signoff-early floorplan-check layout-report equiv equiv-placed signoff signoff-frozen proof picture \
+  signoff-bench signoff-early floorplan-check layout-report equiv equiv-placed signoff signoff-frozen signoff-build proof picture \
   kit-platform clean FORCE
 
 # Content stamps
@@ -161,14 +161,28 @@ define signoff_and_checks
 	[ $$command_status -eq 0 ] && [ $$own_status -eq 0 ]
 endef
 
-# Sign-off of the whole block, then of its ECO for the kit update
-signoff: synth finish
-	@$(MAKE) --no-print-directory signoff-frozen; frozen_status=$$?; \
-	$(MAKE) --no-print-directory eco-signoff; eco_status=$$?; \
-	echo "frozen design: $$([ $$frozen_status -eq 0 ] && echo PASS || echo FAIL), ECO: $$([ $$eco_status -eq 0 ] && echo PASS || echo FAIL)"; \
-	[ $$frozen_status -eq 0 ] && [ $$eco_status -eq 0 ]
+# Sign-off of the 1.41 GHz block, its ECO for the kit update and the 1,500 MHz grade
+# The three builds run one after another, and the three sign-off runs side by side, each started a few
+# minutes after the last so that their largest steps do not meet. Each writes build/signoff/NAME.out.
+SIGNOFF_STAGGER ?= 300
 
-signoff-frozen: synth finish
+signoff:
+	$(MAKE) --no-print-directory GRADE=1410 synth finish
+	$(MAKE) --no-print-directory GRADE=1410 eco
+	$(MAKE) --no-print-directory GRADE=1500 synth finish
+	@mkdir -p build/signoff; start=$$SECONDS; \
+	$(MAKE) --no-print-directory GRADE=1410 signoff-build > build/signoff/frozen.out 2>&1 & frozen=$$!; \
+	sleep $(SIGNOFF_STAGGER); \
+	$(MAKE) --no-print-directory GRADE=1410 eco-signoff > build/signoff/eco.out 2>&1 & eco=$$!; \
+	sleep $(SIGNOFF_STAGGER); \
+	$(MAKE) --no-print-directory GRADE=1500 signoff-build > build/signoff/grade.out 2>&1 & grade=$$!; \
+	wait $$frozen; frozen_status=$$?; wait $$eco; eco_status=$$?; wait $$grade; grade_status=$$?; \
+	for name in frozen eco grade; do echo "== $$name"; grep -E '^(SIGNOFF |sign-off command|own-)' build/signoff/$$name.out; done; \
+	echo "1.41 GHz block: $$([ $$frozen_status -eq 0 ] && echo PASS || echo FAIL), ECO: $$([ $$eco_status -eq 0 ] && echo PASS || echo FAIL), 1,500 MHz grade: $$([ $$grade_status -eq 0 ] && echo PASS || echo FAIL), in $$(( (SECONDS - start) / 60 )) minutes"; \
+	[ $$frozen_status -eq 0 ] && [ $$eco_status -eq 0 ] && [ $$grade_status -eq 0 ]
+
+# Sign-off of the build that GRADE selects, with its own checks
+signoff-build signoff-frozen: synth finish
 	$(call signoff_and_checks,$(SIGNOFF_CONFIG),own-checks)
 
 # The project's own checks, for what the sign-off command does not measure
