@@ -18,6 +18,9 @@ ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 3
 ECO_ROUNDS ?= 2
 
+# Extraction of the ECO's wires, with the extractor that sign-off uses
+ECO_EXTRACT = openroad -no_init -no_splash -threads $(ECO_THREADS) -exit eco/extract.tcl
+
 -include $(KIT_DIR)/kit.mk
 
 .PHONY: kit-update eco eco-rtl eco-layout eco-signoff census
@@ -56,8 +59,9 @@ eco: kit-update eco-rtl
 
 eco-layout: $(ECO_GDS) $(ECO_DIR)/$(ECO_NAME)_synth.v $(ECO_DIR)/$(ECO_NAME).sdc
 
-$(ECO_DB): $(ECO_START) $(KIT_DIR)/banned.txt eco/eco.tcl eco/analysis.tcl
+$(ECO_DB): $(ECO_START) $(KIT_DIR)/banned.txt eco/eco.tcl eco/analysis.tcl eco/extract.tcl
 	$(call require,$(ECO_TOOL))
+	$(call require,openroad)
 	@mkdir -p $(ECO_DIR)
 	ECO_START=$(ECO_START) ECO_OUT=$(ECO_DIR) DESIGN_NAME=$(ECO_NAME) ECO_SDC=$(SDC_FILE) \
 	ECO_LIBS_SLOW="$(KIT_LIBS_SLOW) $(FAKERAM_LIB)" ECO_LIBS_FAST="$(KIT_LIBS_FAST) $(FAKERAM_LIB)" \
@@ -65,7 +69,8 @@ $(ECO_DB): $(ECO_START) $(KIT_DIR)/banned.txt eco/eco.tcl eco/analysis.tcl
 	KIT_BANNED=$(KIT_DIR)/banned.txt ECO_DONT_USE="$(FLOW_DONT_USE)" \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) \
 	ECO_DESIGN_ARGS="$(ECO_DESIGN_ARGS)" ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" \
-	ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" \
+	ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" ECO_EXTRACT="$(ECO_EXTRACT)" \
+	EXTRACT_LEFS="$(call flow_value,TECH_LEF) $(call flow_value,SC_LEF) $(call flow_value,ADDITIONAL_LEFS)" \
 	/usr/bin/time -f "eco: %e s, peak %M kB" $(RUN_ECO) 2>&1 | tee $(ECO_DIR)/eco.log; test $${PIPESTATUS[0]} -eq 0
 
 # Merge the GDS as the flow does

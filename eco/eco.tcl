@@ -44,9 +44,19 @@ proc moved_cells {} {
 }
 
 # Extract the routed wires and time them at both corners
+# The router's own extractor reads about 9% more wire capacitance than sign-off's on the same rules,
+# and put setup at SS 17.8 ps below sign-off's, so the open extractor runs on a DEF of the database.
 proc extract_and_read {spef} {
-  extract_parasitics -ext_model_file $::env(KIT_RCX_RULES)
-  write_spef $spef
+  set def $::out_dir/extract.def
+  set log $::out_dir/extract.log
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  file delete -force $spef
+  if {[catch {exec {*}$::env(ECO_EXTRACT) >& $log} message] || ![file exists $spef]} {
+    error "extraction failed, see $log: $message"
+  }
+  file delete $def
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
