@@ -14,8 +14,9 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 FAKERAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
 # Repair aims, in ps, and the most rounds of repair and routing
-ECO_SETUP_MARGIN ?= 5
-ECO_HOLD_MARGIN ?= 3
+# The aims are the update's margins at SS and FF (specification, section "Kit update").
+ECO_SETUP_MARGIN ?= 15
+ECO_HOLD_MARGIN ?= 5
 ECO_ROUNDS ?= 2
 
 # Extraction of the ECO's wires, with the extractor that sign-off uses

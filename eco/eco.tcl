@@ -3,6 +3,10 @@
 set out_dir $::env(ECO_OUT)
 set design $::env(DESIGN_NAME)
 file mkdir $out_dir
+
+# Clear what an earlier run's rounds left
+file delete -force $out_dir/$design.spef $out_dir/route_drc.rpt
+
 set figures [open $out_dir/eco_figures.txt w]
 
 proc note {text} {
@@ -60,6 +64,11 @@ proc extract_and_read {spef} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+}
+
+proc aims_met {} {
+  expr {[worst_slack max slow] >= $::env(ECO_SETUP_MARGIN) && [worst_slack min fast] >= $::env(ECO_HOLD_MARGIN)
+        && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}
 }
 
 # Read the updated libraries
@@ -267,11 +276,15 @@ proc unwire_changed_nets {cells nets} {
 }
 
 # Repair, legalize and route in rounds
-# The first round compares with the signed-off layout, so the swapped cells are free to move. A
-# further round runs only where the routed result misses a margin, and holds the first round's cells.
+# A round runs only where the timing at hand misses an aim or a limit. The first compares with the
+# signed-off layout, so the swapped cells are free to move, and a further one holds the first
+# round's cells.
 set round_cells $start
 set round_nets $start_nets
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  if {[aims_met]} {
+    break
+  }
   note "round $round"
 
   # Open the routing for edits
@@ -297,8 +310,15 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
   # Mend slew, capacitance, setup and hold
   repair_design {*}$::env(ECO_DESIGN_ARGS)
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
-    -skip_buffer_removal {*}$::env(ECO_REPAIR_ARGS)
+  set setup_args [list -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal {*}$::env(ECO_REPAIR_ARGS)]
+
+  # Size the cells on the failing paths first, and buffer only where sizing falls short
+  repair_timing {*}$setup_args -skip_buffering
+  report_state "after sizing"
+  if {[worst_slack max slow] < $::env(ECO_SETUP_MARGIN)} {
+    repair_timing {*}$setup_args
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_REPAIR_ARGS) {*}$::env(ECO_HOLD_ARGS)
   report_state "after repair"
 
@@ -331,12 +351,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # Time the routed result
   extract_and_read $out_dir/$design.spef
   report_state "routed"
-  if {[worst_slack max slow] >= $::env(ECO_SETUP_MARGIN) && [worst_slack min fast] >= $::env(ECO_HOLD_MARGIN)
-      && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
-    break
-  }
   lassign [snapshot] round_cells round_nets
 }
+note [format "aims: setup %s ps at SS and hold %s ps at FF %s" $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) \
+  [expr {[aims_met] ? "met" : "missed"}]]
 
 # Count the changes against the start
 set added 0
