@@ -232,3 +232,13 @@ area without the SRAMs.
      - 0
      - 18,113 and 18,136
      - ``v1-release.rst``
+   * - E3
+     - ECO timed with sign-off's extractor, no repair; sign-off slack, electrical, frozen and goals
+     - 117,879
+     - +21.9 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     -
+     - not run
+     - 18,113
+     - ``e3-eco-repair.rst``
