@@ -4,8 +4,9 @@ Paola-MCA ECO note: late kit update
 After sign-off the kit's late update banned every four-input AOI and OAI cell in SLVT and the x1 drive
 of the clock gate, and raised the capacitance per unit length of M2 to M5 by 10%. The signed-off layout
 (run S6) was taken through the update by a scripted ECO (``make eco``) and signed off again against the
-same limits (run E2). The specification's section "Kit update" gives the banned cells and the wire
-values before and after.
+same limits (run E2). Run E3 then gave the ECO sign-off's parasitics and the update's margins as its
+aims, and took the repair out again. The specification's section "Kit update" gives the banned cells,
+the wire values before and after, and the margins.
 
 What the update moved
 ---------------------
@@ -42,17 +43,21 @@ to the x2 cell by a patch that the ECO applies to a copy of the RTL.
      - 180
      - 
 
-The LVT cells have the same footprint and pins, so no cell moved. Repair then added 232 buffers for one setup
-endpoint. In all, 412 of 117,879 standard-cell instances changed (232
-added, 180 resized, none removed or moved), 0.35% against the limit of 5%, and 783 nets were routed
-again. The outline, pins and their order, the macro placement and the power grid are unchanged, as the
+The LVT cells have the same footprint and pins, so no cell moved and no net was routed again. In run E2
+the ECO's timing read setup at SS as +4.1 ps after the swaps, and repair added 232 buffers for one
+endpoint (412 instances changed, 0.35%). Its extraction was the router's own, which reads about 9% more
+wire capacitance than sign-off's extractor on the same rules. The ECO now extracts as sign-off does and
+reads +21.6 ps where sign-off reads +21.9 ps, so no repair runs. In run E3, 180 of 117,879
+standard-cell instances changed (all resized, none added, removed or moved), 0.15% against the limit
+of 5%. The outline, pins and their order, the macro placement and the power grid are unchanged, as the
 sign-off command's frozen check and the ECO's own checks show.
 
 Timing before and after
 -----------------------
 
-Figures are the sign-off command's, with the frozen kit before (run S6) and the updated kit after (run
-E2), in ps.
+Figures are the sign-off command's, with the frozen kit before (run S6) and the updated kit after, in
+ps. The figures after are from the slack and electrical checks of run E3. The whole sign-off run of
+that build has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +67,7 @@ E2), in ps.
      - Hold, func and shift, before and after
      - Worst slew, before and after
    * - SS
-     - +30.1, +25.2
+     - +30.1, +21.9
      - +21.5, +21.4
      - 222, 227
    * - TT
@@ -74,17 +79,19 @@ E2), in ps.
      - +7.3, +7.0
      - 182, 192
 
-Setup in shift mode went from +4,811 to +4,766 ps at SS. Every figure stays inside its limit, and the
-ECO build keeps the project's margins for the update: setup at least +15 ps at SS and hold at least +5 ps
-at FF.
+Setup in shift mode went from +4,811 to +4,766 ps at SS. Every figure stays inside its limit and
+above the update's margins. Setup at SS is 3.3 ps lower than in run E2, whose buffers gained slack that
+the margin did not ask for.
 
 Where the added capacitance bit
 -------------------------------
 
-The block's wire capacitance rose from 117.1 to 126.4 pF (7.9%), since 79% of its routed wire lies on M2
-to M5. The worst setup paths are short paths inside the rotators' add and register stages, routed mostly
-on M2 and M3 (census U1: 84% of their wire capacitance on M2 to M5), and lost 4.9 ps at SS. Slew grew by
-5 to 10 ps, and the clock's mean arrival at SS by 2.8 ps.
+The block's wire capacitance rose from 117.1 to 126.4 pF (7.9%, run E2), since 79% of its routed wire
+lies on M2 to M5. The worst setup slack at SS fell by 8.2 ps against run S6. In run E3 the worst path
+runs from an SRAM wrapper's read data register into the column ordering
+(``u_buffer.u_column_order.norm_word``), and the rotators' add and register stages, routed mostly on M2
+and M3 (census U1: 84% of their wire capacitance on M2 to M5), follow within 5 ps. Slew grew by 5 to
+10 ps, and the clock's mean arrival at SS by 2.8 ps (run E2).
 
 What went unchecked
 -------------------
@@ -93,3 +100,9 @@ The ECO's sign-off reads the updated Liberty, which is the kit's own with the ba
 delays were not characterized again. The SRAMs keep their typical-only timing view and their estimated
 1.5 mW each. The sign-off command's DRC deck ran on 111 of the die's 552 windows, and takes the SRAMs as
 black boxes. The extraction rules hold one model, so the three corners share the same parasitics.
+
+The ECO times both corners in one session. There, paths from and to ports read up to 10 ps worse at SS
+and 27 ps worse at FF than sign-off reads them, because their budgets count from a mean clock arrival
+that the session works out otherwise. Register-to-register paths agree within 5 ps at SS and 2.3 ps at
+FF (run E3). Repair itself was not needed. In a trial with a setup aim of 25 ps, sizing found no move
+and repair then added 191 buffers for 4.2 ps, so a future miss is best looked at path by path.

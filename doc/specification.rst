@@ -650,6 +650,13 @@ no banned instance, and it may change at most 5% of the standard-cell instances 
 layout, counting each added, removed, resized and moved instance. In the ECO's copy of the RTL the
 clock-gate wrapper names ``ICGx2_ASAP7_75t_R``.
 
+After the ECO, sign-off must read setup slack of at least +15 ps at SS and hold slack of at least +5 ps
+at FF, in both modes. These margins are the ECO's aims. It times the layout with the parasitics of the
+extractor and rules that sign-off uses, repairs only where that timing misses a margin or a slew or
+load limit, and sizes cells on a failing path before it adds buffers. In run E3 the swapped layout met
+both margins as it stood (setup +21.9 ps at SS, hold +7.0 ps at FF), so the ECO changed the 180
+swapped cells alone, 0.15% of the instances.
+
 Internal interfaces
 -------------------
 
