@@ -25,6 +25,66 @@ proc place_clock_buffer {name master_name x y input_net} {
   return $net
 }
 
+# Split the clock gates whose registers lie in more than one tap column
+# A gate whose few registers spread along the strip gets a branch of over 100 um, and the tree builder
+# delays every register of the gate's tap to match it (in the grade, the buffer's address gates spread
+# over up to 234 um made taps 1 and 4 the latest). The registers of each further column get a copy of
+# the gate, placed among them, with the same clock, enable and test enable.
+if {[info exists ::env(CLOCK_GATE_SPLIT)] && $::env(CLOCK_GATE_SPLIT) == 1} {
+  set column_width [expr {($core_right - $core_left) / 8}]
+  set copies 0
+  foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    set gate [$iterm getInst]
+    if {![regexp {^ICG} [[$gate getMaster] getName]]} {
+      continue
+    }
+    set groups {}
+    foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$sink getInst] eq $gate} {
+        continue
+      }
+      set box [[$sink getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
+      dict lappend groups [expr {max(0, min(7, int(($x - $core_left) / $column_width)))}] $sink
+    }
+    if {[dict size $groups] < 2} {
+      continue
+    }
+
+    # Keep the largest group on the gate, and copy the gate for each other group
+    set order [lsort -integer -decreasing -index 1 [lmap {column members} $groups {list $column [llength $members]}]]
+    foreach entry [lrange $order 1 end] {
+      set column [lindex $entry 0]
+      set name "[$gate getName]_column$column"
+      set copy [odb::dbInst_create $block [$gate getMaster] $name]
+      # The scan enable tree is held untouched until the tree is built, so open its net for the connection
+      foreach pin {CLK ENA SE} {
+        set net [[$gate findITerm $pin] getNet]
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        [$copy findITerm $pin] connect $net
+        $net setDoNotTouch $held
+      }
+      set gated_net [odb::dbNet_create $block ${name}_gclk]
+      [$copy findITerm GCLK] connect $gated_net
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink [dict get $groups $column] {
+        $sink disconnect
+        $sink connect $gated_net
+        set box [[$sink getInst] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      }
+      set count [llength [dict get $groups $column]]
+      $copy setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  puts "Clock gate copies for registers in further columns: $copies"
+}
+
 # Take the registers and clock gates off the port net
 set port_net [[$block findBTerm clk] getNet]
 set sinks [$port_net getITerms]

@@ -54,6 +54,7 @@ ifeq ($(PAOLA_GRADE),1500)
 export FOOTPRINT_TCL     = $(LAYOUT_DIR)/dont_use.tcl
 export DONT_USE_EVERY_STEP = 1
 export REPAIR_SCAN_MODE_NETS = 1
+export CLOCK_GATE_SPLIT = 1
 endif
 
 # Clock tree, routing and finishing

@@ -55,3 +55,49 @@ puts [format "registers %d: min %.1f mean %.1f max %.1f ps" [llength $arrivals] 
 set register [get_full_name [get_cells -of_objects $latest]]
 puts "latest register $register"
 report_checks -to [get_pins $register/D] -format full_clock_expanded -path_delay max -fields {cap slew fanout}
+
+# Report each tap's registers: the tap's arrival and the mean depth of the tree below it
+set block [ord::get_db_block]
+set depths {}
+foreach pin [all_registers -clock_pins] {
+  set inst [get_cells -of_objects $pin]
+  if {[string match fakeram* [get_property $inst ref_name]]} {
+    continue
+  }
+  # Walk back from the register to the tap that feeds it
+  set net [[[sta::sta_to_db_inst $inst] findITerm CLK] getNet]
+  set tap ""
+  while {$net ne "NULL" && $net ne ""} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "GCLK" || [[$iterm getMTerm] getName] eq "Y"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[regexp {^clkbuf_tap_[0-7]$} [$driver getName]]} {
+      set tap [$driver getName]
+      break
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    set net [$input getNet]
+  }
+  if {$tap ne ""} {
+    dict lappend depths $tap [get_property $pin arrival_max_rise]
+  }
+}
+foreach tap [lsort [dict keys $depths]] {
+  set values [dict get $depths $tap]
+  set total 0.0
+  foreach value $values { set total [expr {$total + $value}] }
+  set tap_out [get_property [get_pins $tap/Y] arrival_max_rise]
+  set tap_in [get_property [get_pins $tap/A] arrival_max_rise]
+  puts [format "%-14s registers %5d  tap in %6.1f out %6.1f  mean %6.1f  max %6.1f  depth below tap %6.1f ps" \
+    $tap [llength $values] $tap_in $tap_out [expr {$total / [llength $values]}] [tcl::mathfunc::max {*}$values] \
+    [expr {$total / [llength $values] - $tap_out}]]
+}
