@@ -160,8 +160,6 @@ area without the SRAMs.
      - ``m1-issue-lock-proof.rst``
    * - S5
      - whole sign-off run on I1's layout
-   * - C2
-     - sign-off slack, clocks and electrical on I1's layout
      - 118,277
      - +37.2 (sign-off)
      - 0
@@ -170,6 +168,16 @@ area without the SRAMs.
      - 0
      - 18,128
      - ``s5-whole-signoff.rst``
+   * - C2
+     - sign-off slack, clocks and electrical on I1's layout
+     - 118,277
+     - +37.2 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 6 edges
+     - 0
+     - 18,125
+     - ``c2-west-pin-tree.rst``
    * - E1
      - ECO for the kit update on I1, sign-off timing, logic and layout
      - 118,348
@@ -190,8 +198,6 @@ area without the SRAMs.
      -
      -
      - ``u1-update-census.rst``
-     - 18,125
-     - ``c2-west-pin-tree.rst``
    * - C3
      - final report, clock trunk; sign-off slack, clocks and electrical
      - 117,812
