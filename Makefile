@@ -32,7 +32,7 @@ LAYOUT_PICTURE := scripts/layout_picture.tcl
 include tools/tools.mk
 
 .PHONY: all check sim synth floorplan place cts route finish placed-def placed-netlist \
-  signoff-bench signoff-early floorplan-check layout-report equiv equiv-placed signoff signoff-frozen proof picture clean FORCE
+  signoff-bench bench-negative signoff-early floorplan-check layout-report equiv equiv-placed signoff signoff-frozen proof picture clean FORCE
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a new checkout, whose files all
@@ -153,12 +153,17 @@ signoff-frozen: synth finish
 # The project's own checks, for what the sign-off command does not measure
 -include scripts/checks.mk
 
-# Proof that the issue lock never blocks an issue
-# The proof of the array's slot ring must pass, and the one with a free slot input must fail.
+# Proofs of the issue lock and of the subband count
+# Every proof must pass, and every task on a mutated copy must fail.
 proof:
 	$(call require,sby)
 	rm -rf build/proof && mkdir -p build/proof
 	cd tests/proof && sby -f issue_lock.sby --prefix $(abspath build/proof)/issue_lock
+	cd tests/proof && sby -f recip_count.sby --prefix $(abspath build/proof)/recip_count
+
+# Bench with a zero subband count, which the count checks must stop
+bench-negative:
+	tclsh scripts/recip_count_negative.tcl $(DESIGN_JSON) build/own/recip_negative
 
 # Views for the chip's integration
 -include scripts/handoff.mk
