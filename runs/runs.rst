@@ -232,3 +232,13 @@ area without the SRAMs.
      - 0
      - 18,113 and 18,136
      - ``v1-release.rst``
+   * - M2
+     - proofs of the reciprocal index range
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``m2-recip-count-proof.rst``
