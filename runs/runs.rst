@@ -259,3 +259,13 @@ area without the SRAMs.
      - not run
      - 18,113
      - ``e3-eco-repair.rst``
+   * - M2
+     - proofs of the reciprocal index range
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``m2-recip-count-proof.rst``
