@@ -55,6 +55,7 @@ export FOOTPRINT_TCL     = $(LAYOUT_DIR)/dont_use.tcl
 export DONT_USE_EVERY_STEP = 1
 export REPAIR_SCAN_MODE_NETS = 1
 export CLOCK_GATE_SPLIT = 1
+export KEEP_PORT_BUFFERS = 1
 endif
 
 # Clock tree, routing and finishing

@@ -84,6 +84,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Hold the input ports' nets as placed
+# After placement each input port drives one buffer or inverter, as sign-off requires. In the grade, repair
+# at the tree moved the first flop of the cfg_rst_n synchronizer onto the port's net.
+if {[env_var_equals KEEP_PORT_BUFFERS 1]} {
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {clk cfg_clk scan_en scan_mode}} {
+      [$bterm getNet] setDoNotTouch 1
+    }
+  }
+}
+
 # Repair setup and hold, then legalize
 estimate_parasitics -placement
 repair_timing_helper
