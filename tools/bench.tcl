@@ -16,7 +16,10 @@ if {$bench eq "null" || ![llength [dict get $bench files]]} {
 file mkdir $out_dir
 
 # Collect sources and include folders
-set sources [concat [dict get $design files] [lsort [glob -nocomplain sim/*.sv]] [dict get $bench files]]
+# The project's own checks bound into the bench stay out of the design description, because the sign-off
+# design check counts every bind as reaching inside the design.
+set sources [concat [dict get $design files] [lsort [glob -nocomplain sim/*.sv]] [dict get $bench files] \
+  [lsort [glob -nocomplain tests/own/*_check.sv]]]
 set includes {}
 foreach folder [concat [dict get $design inc] [dict get $bench inc]] {
   lappend includes -I $folder

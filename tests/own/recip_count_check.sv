@@ -1,7 +1,7 @@
 // Subband count check
 // The count of a record is the index that its averages took into the reciprocal table. Keep this file
 // out of the bench file list, because the sign-off design check counts every bind as reaching inside
-// the design. The negative bench check builds it in.
+// the design. The project's bench runs (make check) and the negative bench check build it in.
 module recip_count_check (
   input logic        clk,
   input logic        rpt_valid,
