@@ -94,7 +94,23 @@ proc utilization {def_file} {
 
 # Check the starting utilization
 lassign [utilization $::env(AREA_FLOORPLAN_DEF)] floorplan_percent
-judge {abs($floorplan_percent - 62.0) <= 1.0} [format "utilization at the floorplan %.2f%% (62%% within 1 point)" $floorplan_percent]
+# The 1.41 GHz outline was sized to 62% from its netlist. The 1,500 MHz grade keeps that outline for its
+# slot (AREA_FLOORPLAN_RULE=at_most), so its netlist must fit it at no more than 62% plus the point.
+set floorplan_rule equal
+if {[info exists ::env(AREA_FLOORPLAN_RULE)] && $::env(AREA_FLOORPLAN_RULE) ne ""} {
+  set floorplan_rule $::env(AREA_FLOORPLAN_RULE)
+}
+switch -- $floorplan_rule {
+  equal {
+    judge {abs($floorplan_percent - 62.0) <= 1.0} [format "utilization at the floorplan %.2f%% (62%% within 1 point)" $floorplan_percent]
+  }
+  at_most {
+    judge {$floorplan_percent <= 63.0} [format "utilization at the floorplan %.2f%% (at most 63%%, in the 1.41 GHz outline)" $floorplan_percent]
+  }
+  default {
+    fail "AREA_FLOORPLAN_RULE '$floorplan_rule' is neither equal nor at_most"
+  }
+}
 
 # Report the layout utilization
 lassign [utilization $::env(AREA_LAYOUT_DEF)] layout_percent openroad_percent cell_area fill_area

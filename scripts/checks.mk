@@ -23,6 +23,9 @@ OWN_CHECKS := own-scan own-xstate own-area own-clocks own-latency
 ifeq ($(GRADE),1500)
 OWN_CHECKS += own-slot own-banned
 SLOT_REFERENCE_DEF ?= build/flow/results/asap7/paola_mca/base/6_final.def
+AREA_FLOORPLAN_RULE := at_most
+else
+AREA_FLOORPLAN_RULE := equal
 endif
 
 .PHONY: own-checks $(OWN_CHECKS) own-netlist
@@ -47,7 +50,7 @@ own-xstate:
 
 # Utilization, outline and SLVT share
 own-area:
-	tclsh scripts/check_area.tcl $(CHECK_DEF) $(CHECK_NETLIST) $(FLOORPLAN_DEF)
+	AREA_FLOORPLAN_RULE=$(AREA_FLOORPLAN_RULE) tclsh scripts/check_area.tcl $(CHECK_DEF) $(CHECK_NETLIST) $(FLOORPLAN_DEF)
 
 # Clock skew, insertion delay and port registers at every corner
 own-clocks:
