@@ -34,8 +34,10 @@ flow_value = $$($(FLOW_PRINT) print-$(1) | sed 's/^$(1): *//')
 # Update the installed kit's files into build/kit
 kit-update: $(KIT_DIR)/banned.txt
 
+# The stamp reads the 1.41 GHz layout settings, which name the kit's files, even where a variant of the
+# layout is given as FLOW_CONFIG: a variant would otherwise write the kit again under a running sign-off.
 $(STAMP_DIR)/kit.sha256: FORCE
-	$(call stamp,$@,scripts/kit_update.tcl $(FLOW_CONFIG))
+	$(call stamp,$@,scripts/kit_update.tcl flow/config.mk)
 
 $(KIT_DIR)/banned.txt: $(STAMP_DIR)/kit.sha256
 	tclsh scripts/kit_update.tcl $(KIT_DIR) $(FLOW_HOME)/platforms/asap7 \
