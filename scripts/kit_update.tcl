@@ -9,7 +9,14 @@ lassign $argv out_dir platform_dir slow_libs typical_libs fast_libs
 set out_dir [file normalize $out_dir]
 set cap_scale 1.10
 set raised_layers {2 3 4 5}
-file delete -force $out_dir
+# Write the update afresh, but keep the platform copy that the 1,500 MHz grade builds from it
+# (scripts/kit_platform.sh), which a grade's run may be reading: it is made again only if its content changes.
+file mkdir $out_dir
+foreach entry [glob -nocomplain -directory $out_dir *] {
+  if {[file tail $entry] ni {platform platform.sha256}} {
+    file delete -force $entry
+  }
+}
 file mkdir $out_dir/lib
 
 proc read_text {path} {
