@@ -30,6 +30,9 @@ ROUTE_CONFIG := flow/route.mk
 ROUTE_SCRIPTS := $(addprefix flow/,cts_prepare.tcl cts_repair.tcl clock_trunk.tcl clock_balance.tcl \
   grt_prepare.tcl grt_report.tcl stage_report.tcl final_report.tcl)
 PLACE_SCRIPTS := $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl))
+ifeq ($(GRADE),1500)
+PLACE_SCRIPTS += $(wildcard flow/grade/*)
+endif
 
 # Read the design description
 design_field = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN_JSON)"))$(1); print(" ".join(value) if isinstance(value, list) else value)' 2>/dev/null)

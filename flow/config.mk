@@ -49,13 +49,16 @@ export MAX_ROUTING_LAYER = M7
 
 # Speed grade
 # The 1,500 MHz grade reads the updated kit through PLATFORM_DIR, which the build sets, and bars its
-# don't-use cells in every step that sizes cells.
+# don't-use cells in every step that sizes cells. Since FOOTPRINT_TCL also leaves out the flow's pin
+# placement, its pins are put where the 1.41 GHz layout has them, before global placement.
 ifeq ($(PAOLA_GRADE),1500)
 export FOOTPRINT_TCL     = $(LAYOUT_DIR)/dont_use.tcl
 export DONT_USE_EVERY_STEP = 1
 export REPAIR_SCAN_MODE_NETS = 1
 export CLOCK_GATE_SPLIT = 1
 export KEEP_PORT_BUFFERS = 1
+export PRE_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/grade/slot_pins.tcl
+export SLOT_PINS = $(LAYOUT_DIR)/grade/slot_pins.txt
 endif
 
 # Clock tree, routing and finishing
