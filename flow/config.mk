@@ -59,6 +59,9 @@ export CLOCK_GATE_SPLIT = 1
 export KEEP_PORT_BUFFERS = 1
 export PRE_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/grade/slot_pins.tcl
 export SLOT_PINS = $(LAYOUT_DIR)/grade/slot_pins.txt
+# The read holding register and its clock gate stay in one tap column, x 48 to 56 um (run C5)
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/grade/read_hold_region.tcl
+export READ_HOLD_REGION = 48 46 56 64
 endif
 
 # Clock tree, routing and finishing
