@@ -68,7 +68,7 @@ own-slot:
 # Show that the slot check fails on a moved pin and on a moved macro
 own-slot-fails:
 	@mkdir -p $(OWN_DIR)/slot
-	awk '/^PINS /{pins=1} pins && /PLACED|FIXED/ && !done {sub(/\( [0-9]+ /, "( 1080 "); done=1} {print}' \
+	awk '/^PINS /{pins=1} pins && /USE SIGNAL/ {signal=1} signal && /PLACED|FIXED/ && !done {sub(/\( [0-9]+ /, "( 1080 "); done=1} {print}' \
 	  $(CHECK_DEF) > $(OWN_DIR)/slot/moved_pin.def
 	awk '/fakeram_256x64/ && /FIXED/ && !done {sub(/\( [0-9]+ /, "( 9990 "); done=1} {print}' \
 	  $(CHECK_DEF) > $(OWN_DIR)/slot/moved_macro.def
