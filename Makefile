@@ -147,11 +147,29 @@ equiv-placed: placed-netlist
 	$(call require,$(EQUIV_TOOL))
 	$(PROVE) $(PLACED_NETLIST) $(SYNTH_DIR)/hints $(EQUIV_DIR)-placed
 
+# Liberty files of the proof, whose cell functions the merge of clock gate copies reads
+EQUIV_LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA, \
+  $(wildcard $(EQUIV_LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) \
+  $(wildcard $(EQUIV_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_2*.lib)) $(EQUIV_LIBERTY_DIR)/fakeram_256x64.lib
+MERGED_DIR := $(BUILD)/merged
+
 # Prove the last netlist of the layout, else the synthesized one
+# In the 1,500 MHz grade the clock trunk step copies clock gates for further tap columns. The copies
+# are merged back into their original gates before the proof, once the merge has shown each copy's
+# clock, enable and test enable to be the original's signals; a failed merge fails the target.
 equiv: $(SYNTH_NETLIST)
 	$(call require,$(EQUIV_TOOL))
+ifeq ($(GRADE),1500)
+	netlist=$$(ls $(RESULTS)/6_final.v $(PLACED_NETLIST) $(SYNTH_NETLIST) 2>/dev/null | head -n 1); \
+	rm -rf $(MERGED_DIR) && mkdir -p $(MERGED_DIR) && \
+	python3 scripts/merge_gate_copies.py $(addprefix --liberty ,$(EQUIV_LIBERTY)) \
+	  $$netlist $(MERGED_DIR)/$$(basename $$netlist) | tail -n 2 && test $${PIPESTATUS[0]} -eq 0 && \
+	$(PROVE) $(MERGED_DIR)/$$(basename $$netlist) $(SYNTH_DIR)/hints $(EQUIV_DIR)
+else
 	$(PROVE) $$(ls $(RESULTS)/6_final.v $(PLACED_NETLIST) $(SYNTH_NETLIST) 2>/dev/null | head -n 1) \
 	  $(SYNTH_DIR)/hints $(EQUIV_DIR)
+endif
 
 # Run a sign-off configuration and its own checks, and print both verdicts
 # The own checks run even when the command fails.
@@ -228,4 +246,4 @@ grade-%: FORCE
 	$(MAKE) --no-print-directory GRADE=1500 $*
 
 clean:
-	rm -rf $(SYNTH_DIR) $(SIM_DIR) $(FLOW_WORK) $(EQUIV_DIR)
+	rm -rf $(SYNTH_DIR) $(SIM_DIR) $(FLOW_WORK) $(EQUIV_DIR) $(MERGED_DIR)
