@@ -227,13 +227,101 @@ Setup at SS is 3.3 ps lower than in run E2, because the buffers of E2 gained sla
 not ask for. It stays 6.9 ps above the 15 ps margin. The worst setup path is now the SRAM read data into
 the column ordering (above), no longer a rotator's operand stage.
 
+Whole sign-off run
+------------------
+
+``make eco-signoff SIGNOFF_ARGS="-j 4 --record"`` on main at commit da1e14c, after ``make eco`` had
+rebuilt the ECO from the 1.41 GHz layout (routed DEF sha256 1d318e1b..., the one that run S6 judged).
+The ECO wrote the same changes as above (180 resized, 0.15%). The run took 115 minutes, with other
+layout and CI runs sharing the machine, and wrote its figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 811 s
+   PASS  equiv        6 of 6 items passed, 966 s
+   PASS  lvs          7 of 7 items passed, 1228 s
+   PASS  electrical   13 of 13 items passed, 1940 s
+   PASS  slack        36 of 36 items passed, 1958 s
+   PASS  power        4 of 4 items passed, 3139 s
+   PASS  ir           2 of 2 items passed, 3891 s
+   PASS  bench        16 of 16 items passed, 4541 s
+   PASS  clocks       16 of 16 items passed, 4707 s
+   PASS  gatesim      24 of 24 items passed, 6610 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_matrices_per_us=114.2 ... power_mw=182.25 period_ns=0.709 setup_slack_ns=0.021932
+   ... hold_slack_ns=0.007046 ... eco_changed_pct=0.1527
+   SIGNOFF PASS paola_mca_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The goals check passed with every figure (throughput 114.2 matrices/us, die 51,438 um2, 0.1527%
+changed). The clock check read the mean arrival at SS as 362.3 ps and the port registers within 10.8 ps
+of it (FF). Power at TT on the workload is 182.3 mW, and ``scripts/power_split.py`` splits it into
+84.4 mW of standard cells, 70.8 mW of the SRAMs' Liberty power and 27.0 mW added for them; drop is
+1.07% on VDD and 0.90% on VSS. The own ECO checks passed again after the run.
+
+Slack of the whole run, written by ``scripts/slack_table.py`` from its report:
+
+.. list-table:: Sign-off slack, ps (worst of register and port paths)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - SS
+     - +21.9
+     - +21.4
+   * - func
+     - TT
+     - +143.0
+     - +13.0
+   * - func
+     - FF
+     - +180.2
+     - +7.0
+   * - shift
+     - SS
+     - +4,766.1
+     - +21.4
+   * - shift
+     - TT
+     - +4,981.8
+     - +13.0
+   * - shift
+     - FF
+     - +5,072.0
+     - +7.0
+
+.. list-table:: Whole sign-off runs of the ECO build, E2 against E3
+   :header-rows: 1
+
+   * - Figure
+     - E2
+     - E3
+   * - Instances changed
+     - 412 (0.35%): 180 swapped, 232 buffers added
+     - 180 (0.15%): 180 swapped
+   * - Setup at SS, func
+     - +25.2
+     - +21.9
+   * - Hold at FF
+     - +7.0
+     - +7.0
+   * - Setup at SS, shift
+     - +4,766.1
+     - +4,766.1
+   * - Power at TT
+     - 182.3 mW
+     - 182.3 mW
+   * - Drop, VDD and VSS
+     - 1.07%, 0.90%
+     - 1.07%, 0.90%
+
 Not checked
 -----------
 
-The whole sign-off run of this build was not made, so bench, coverage, mutants, equivalence, gate
-simulation, clocks, power, drop, DRC and LVS are still to run on it, and the goals check has no
-throughput figure. The ECO's DEF is the same file that a first run with ``ECO_ROUNDS=0`` wrote, and
-its wires are those of run S6.
+The ECO's DEF is the same file that a first run with ``ECO_ROUNDS=0`` wrote, and its wires are those
+of run S6.
 
 The sizing-first step of setup repair was tried only with an aim of 25 ps, above the margin, in a
 separate folder. Sizing found no move there, and buffering then added 191 buffers and sized 59 cells

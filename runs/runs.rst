@@ -250,13 +250,14 @@ area without the SRAMs.
      -
      - ``h2-model-comparison.rst``
    * - E3
-     - ECO timed with sign-off's extractor, no repair; sign-off slack, electrical, frozen and goals
+     - ECO timed with sign-off's extractor, no repair; whole sign-off run: SIGNOFF PASS (29 passed),
+       recorded
      - 117,879
      - +21.9 (sign-off)
      - 0
      - +7.0 (sign-off)
      -
-     - not run
+     - pass
      - 18,113
      - ``e3-eco-repair.rst``
    * - M2
@@ -269,3 +270,13 @@ area without the SRAMs.
      -
      -
      - ``m2-recip-count-proof.rst``
+   * - C5
+     - the grade with a placement region for the read holding register (flow timing)
+     - 125,061
+     - +29.2
+     - 0
+     - +9.1
+     -
+     - not run
+     - 17,458
+     - ``c5-read-hold-region.rst``

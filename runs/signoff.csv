@@ -14,17 +14,17 @@ paola_mca,synth_cells,103086
 paola_mca,timed_endpoints,94594
 paola_mca,wire_length_um,732587
 paola_mca_eco,bench_matrices_per_us,114.2
-paola_mca_eco,cell_area_um2,18136
+paola_mca_eco,cell_area_um2,18113.4
 paola_mca_eco,core_area_um2,49007.5
 paola_mca_eco,die_area_um2,51438.2
-paola_mca_eco,eco_changed_pct,0.349511
+paola_mca_eco,eco_changed_pct,0.152699
 paola_mca_eco,excepted_endpoints,1720
 paola_mca_eco,exceptions,12
 paola_mca_eco,hold_slack_ns,0.007046
 paola_mca_eco,max_delays_ns,10.709
 paola_mca_eco,period_ns,0.709
-paola_mca_eco,power_mw,182.284
-paola_mca_eco,setup_slack_ns,0.025186
+paola_mca_eco,power_mw,182.251
+paola_mca_eco,setup_slack_ns,0.021932
 paola_mca_eco,synth_cells,103086
 paola_mca_eco,timed_endpoints,94594
-paola_mca_eco,wire_length_um,733319
+paola_mca_eco,wire_length_um,732587
