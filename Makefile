@@ -118,8 +118,10 @@ cts route finish: $(RESULTS)/route.start
 	$(FLOW_MAKE) $@
 
 # Draw the routed layout for the documents
+PICTURE := $(if $(filter 1500,$(GRADE)),doc/images/routed_1500.png,doc/images/routed.png)
+
 picture:
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_IMAGE=doc/images/routed.png LAYOUT_WIRES=1 \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_IMAGE=$(PICTURE) LAYOUT_WIRES=1 \
 	  openroad -no_init -exit $(LAYOUT_PICTURE)
 
 # Print the figures of each layout stage

@@ -270,6 +270,27 @@ area without the SRAMs.
      -
      -
      - ``m2-recip-count-proof.rst``
+   * - G0
+     - first layout of the 1,500 MHz grade at 667 ps on the updated kit; sign-off slack, clocks and
+       electrical
+     - 109,627 synthesized
+     - -1.2 placed, +32.3 (sign-off)
+     - -0.003 placed
+     - +8.1 (sign-off)
+     -
+     - not run
+     -
+     - ``g0-grade-first-layout.rst``
+   * - C4
+     - the grade's clock gates sized to SLVT and copied per tap column (flow timing)
+     -
+     - +32.4
+     - 0
+     - +6.9
+     -
+     - not run
+     -
+     - ``c4-grade-clock-gates.rst``
    * - C5
      - the grade with a placement region for the read holding register (flow timing)
      - 125,061
