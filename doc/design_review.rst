@@ -218,3 +218,15 @@ Found during design
      - moderate
      - Registers that drive inverters were reduced (run S3); the rest stands.
      - Synthesis run S3.
+
+1,500 MHz grade
+---------------
+
+The grade's worst paths were read by class after its first placement at 667 ps (run G0): every class
+stood within 1.2 ps of the clock, and repair and the clock structure closed them. No RTL change was made
+for speed, so no register was added inside the gain stage and there was no change to put to a reviewer.
+The grade's only RTL difference is the clock-gate wrapper, which names the x2 cell because the kit's
+update bans the x1 cell; it is the ECO's change, with the same function. Had an RTL change been needed,
+it was to be a parameter that leaves the 1.41 GHz netlist as it is, reviewed against the schedule, the
+latency bound, the recirculation loop, the lockstep followers, scan and clock gating before it was
+built (specification, section "1,500 MHz grade").
