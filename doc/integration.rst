@@ -62,11 +62,13 @@ cannot read, so give other tools the DEF.
 Each model is the cell ``paola_mca`` in a library named after its file (``paola_mca_shift_SS`` and so
 on). The func models keep the names that they had before the shift models were added.
 
-The 1,500 MHz grade will be a build of its own in ``build/g1500/``. ``make handoff GRADE=1500
-BUILD=build/g1500`` writes its views into ``build/g1500/handoff/`` from its routed database, with the
-same updated kit, and every session is given ``PAOLA_GRADE=1500``, which selects the grade's 667 ps
-clock in the constraints. The same variables apply to ``handoff-check`` and ``handoff-compare``. That
-build does not exist yet, so these targets have not been run for it.
+The 1,500 MHz grade is a build of its own in ``build/g1500/``. ``make grade-handoff`` (the same as
+``make handoff GRADE=1500 BUILD=build/g1500``) writes its views into ``build/g1500/handoff/`` from its
+routed database, with the updated kit, and every session is given ``PAOLA_GRADE=1500``, which selects
+the grade's 667 ps clock in the constraints. ``grade-handoff-check`` and ``grade-handoff-compare`` check
+them. The grade's outline, pins, pin order and supply straps are those of the 1.41 GHz block, so this
+guide's sections on them hold for both; its clock insertion and supply figures differ and are given in
+their sections.
 
 Outline and pins
 ----------------
@@ -254,6 +256,58 @@ that arrives with no slew, and they grow with the slew at the clock pin.
      - 13.8
      - 142.5 to 162.9
 
+The 1,500 MHz grade's arrivals, from its own clock check on the routed layout of run G2 with the
+flow's parasitics, and its models' insertion from ``make grade-handoff``:
+
+.. list-table:: Insertion delay of the 1,500 MHz grade, ps
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Own check, mean (range)
+     - Skew
+     - Port registers from the mean
+     - Timing model, min to max
+   * - ``clk``
+     - SS
+     - 326.8 (297.4 to 345.2)
+     - 47.8
+     - 16.1
+     - 267.2 to 332.1
+   * - ``clk``
+     - TT
+     - 259.4 (237.0 to 273.2)
+     - 36.2
+     - 14.0
+     - 217.6 to 264.1
+   * - ``clk``
+     - FF
+     - 223.7 (205.1 to 235.6)
+     - 30.5
+     - 12.7
+     - 191.3 to 229.8
+   * - ``cfg_clk``
+     - SS
+     - 202.8 (188.5 to 208.0)
+     - 19.5
+     - 6.5
+     - 177.1 to 202.4
+   * - ``cfg_clk``
+     - TT
+     - 161.6 (152.3 to 165.4)
+     - 13.1
+     - 4.6
+     - 144.5 to 162.0
+   * - ``cfg_clk``
+     - FF
+     - 139.4 (132.7 to 142.8)
+     - 10.1
+     - 3.7
+     - 127.0 to 140.8
+
+Against the ECO build above, the grade's mean arrival at SS is 22.3 ps earlier on ``clk`` and 43.9 ps
+earlier on ``cfg_clk`` (own checks), so balance to the views of the grade that you build.
+
 Balance your tree to the model's latency, not to the clock pin. The registers on port paths lie within
 30 ps of the mean arrival at every corner (the sign-off limit), so the port budgets below hold for every
 port register once your launch and capture are balanced to that mean.
@@ -401,6 +455,35 @@ The power and current figures come from the sign-off command's report of run E2 
 ``scripts/power_split.py``. The block's figure holds each SRAM's power from its Liberty tables and, on
 top of it, the 1.5 mW that the specification adds for each SRAM. If your chip budget already counts the SRAMs from their Liberty, add 159.3 mA for the block. If
 it counts them from an estimate of its own, add 120.7 mA. Otherwise use the whole 260.4 mA.
+
+The 1,500 MHz grade has the same straps. Its figures, from the sign-off command's report of run G2 at
+667 ps, split with ``scripts/power_split.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1,500 MHz grade, run G2
+   * - Power at TT, bench workload at 667 ps
+     - 186.4 mW
+   * - Of which standard cells
+     - 84.3 mW
+   * - Of which SRAMs, from their Liberty
+     - 75.1 mW (4.2 mW each)
+   * - Of which SRAMs, added by the specification
+     - 27.0 mW (1.5 mW each)
+   * - Current at 0.7 V, whole block
+     - 266.3 mA
+   * - Current without the SRAMs' Liberty power
+     - 159.1 mA
+   * - Current without any SRAM power
+     - 120.5 mA
+   * - Static drop inside the block, VDD and VSS
+     - 1.02% (7.15 mV) and 0.98% (6.86 mV)
+
+The same rule applies as for the 1.41 GHz block: add 159.1 mA where your budget counts the SRAMs from
+their Liberty, 120.5 mA where it counts them from an estimate of its own, and otherwise 266.3 mA. The
+SRAMs' Liberty power is 6% above the 1.41 GHz block's (75.1 against 70.8 mW), as is the clock.
 
 Routing over the block
 ----------------------
@@ -581,6 +664,11 @@ turned.
      - 20
      - +1.63, ``scan_in[15]`` hold
      - pass
+
+On the 1,500 MHz grade's views (``make grade-handoff-compare``, on run G2's layout) the same 120
+checks lie within 2.32 ps: the widest are -2.32 ps at ``cfg_*`` input setup at SS and +1.18 and +1.33
+ps at ``cfg_*`` input hold at TT and FF, in both modes. The grade's hold margin at FF, +9.3 ps (run
+G2), is larger than the tolerance too.
 
 Some checks are not compared, and the target lists each of them with its reason:
 

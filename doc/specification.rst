@@ -664,6 +664,165 @@ load limit, and sizes cells on a failing path before it adds buffers. In run E3 
 both margins as it stood (setup +21.9 ps at SS, hold +7.0 ps at FF), so the ECO changed the 180
 swapped cells alone, 0.15% of the instances.
 
+1,500 MHz grade
+---------------
+
+The grade closes the same function at 667 ps (1,500 MHz) in ``func`` at SS, for a front end with a higher
+peak, and drops into the 1.41 GHz block's slot. The shift mode and ``cfg_clk`` stay at 10 ns, and the
+port budgets keep their absolute values (285 ps on the estimator link, 355 ps on the report link, 4.5 ns
+on the register port), so that only the core clock's period changes. The grade's limits are the
+specification's with that period, a workload throughput of at least 120 matrices/us, and the 1.41 GHz
+die area. Its targets are those of the 1.41 GHz block at 667 ps: setup slack at least 0 at SS (aim
++10 ps), hold at least 0 (aim +5 ps) at SS and FF in both modes, latency at most 380 cycles, at most
+28% SLVT, at most 3% static drop per rail, port registers within 30 ps of the mean clock arrival, and
+no banned instance.
+
+The grade is built on the kit after its late update (section "Kit update") from synthesis on: every
+step reads the updated Liberty, wire values and extraction rules, so no step can map or size to a
+banned cell. It keeps the 1.41 GHz outline (453.60 x 113.40 um), its pins on the same layers, places and
+order, its macro placement and its power grid; the project's slot check compares all of them with the
+1.41 GHz routed layout. The signed-off 1.41 GHz layout and its ECO are not changed by the grade: the
+grade's settings apply only under ``GRADE=1500``.
+
+What changed for the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst paths were read by class after the first placement at 667 ps (run G0), before anything was
+changed: the subband average, the gain stage and the SRAM read into the column ordering each stood
+within 1.2 ps of the clock, the metrics at +9.1 ps, and the ports and the crossing above +10 ps. No class
+missed by more than the repair could take, so no register was added to the RTL, and the fixes went to the
+clock structure and the cells, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+     - Run
+   * - The clock-gate wrapper names ``ICGx2_ASAP7_75t_R`` (``rtl/updated_kit/clock_gate.sv``, in the
+       grade's design description only)
+     - the update bans every x1 clock gate; the same change as the ECO's patch. It is the grade's only
+       RTL change, and the 1.41 GHz design elaborates from ``rtl/clock_gate.sv`` as before
+     - G0
+   * - Synthesis at 667 ps on the updated Liberty, with a don't-use list of only what the back end can't
+       take (scan flops, clock gates other than the wrapper's, ``DFFHQx4``, the latches and the
+       asynchronous flops); the weak drives are allowed, and every sizing step applies the same list
+     - the list is true for every step (tools' notes, "What the don't-use lists did")
+     - G0
+   * - Drivers of the constant ``scan_mode`` net that reach further than 20 um are sized to x3 after
+       placement
+     - a minimum-size inverter drove 58 um at 0.76 ns of slew; repair leaves a constant net alone
+     - G0, G1
+   * - Every clock gate sized to ``ICGx2`` SLVT, and each gate whose registers lie in several tap
+       columns copied into each further column
+     - the x2 RVT gates were slow, and spread gates set the depth of their taps
+     - C4
+   * - The input port nets are held on their one buffer through repair at the tree
+     - repair at the tree had moved the first flop of the ``cfg_rst_n`` synchronizer onto the port's net,
+       where each input must drive one buffer or inverter
+     - G1
+   * - The pins are placed from the 1.41 GHz layout before global placement
+     - the grade's don't-use hook also leaves out the flow's pin placement, so the pins differed
+     - G2
+   * - The read holding register and its gate are kept in one tap column by a placement region
+       (x 48 to 56 um)
+     - without it a copy of the gate in tap 1 was that tap's deepest branch, and every tap was evened to
+       it
+     - C5
+
+No RTL change was made for speed, so there was no change to review, and the schedule, latency and
+model are the 1.41 GHz design's: ``ROTATORS`` 21, ``II`` 10, array latency 348 cycles and 357 cycles from
+buffer read to result write. The bench runs the grade's RTL (with the x2 wrapper) at 667 ps.
+
+Budgets at 667 ps
+~~~~~~~~~~~~~~~~~
+
+Worst setup slack of each class on the grade's routed layout (run G2's layout, ``scripts/path_classes.tcl``
+at SS with the flow's parasitics and 5% derate), against the same classes of the 1.41 GHz block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Path
+     - Slack at 667 ps
+   * - Gain stage
+     - operand register, six-term signed-digit sum, 33-bit prefix add, stage register
+     - +29.2 ps
+   * - Micro-rotation
+     - 18-bit prefix add or subtract chosen by the decision bit
+     - +42.7 ps
+   * - Column ordering
+     - SRAM read register into the L1-norm ordering
+     - +47.9 ps
+   * - Subband average
+     - reciprocal times sum
+     - +38.7 ps
+   * - Metrics
+     - condition number and capacity
+     - +54.8 ps
+   * - SRAM read
+     - macro output to the capture register next to it
+     - +308.1 ps
+   * - Input ports
+     - estimator link, 285 ps outside
+     - +32.2 ps
+   * - Output ports
+     - report link and scan outputs
+     - +97.3 ps
+   * - Crossings
+     - into the first synchronizer stage, bounded to one period
+     - +461.1 ps
+
+Results
+~~~~~~~
+
+The whole sign-off run G2 of ``signoff/paola_mca_1500.toml`` gave SIGNOFF PASS on the layout that
+commit 4fa1882 builds, and the project's own checks passed on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - Run G2
+   * - Setup at SS, ``func``
+     - at least 0 at 667 ps (aim +10 ps)
+     - +36.9 ps (TT +117.1, FF +155.8)
+   * - Hold, both modes
+     - at least 0 at SS and FF (aim +5 ps)
+     - +23.7 ps at SS, +9.3 ps at FF
+   * - Setup at SS, ``shift``
+     - at least 0 at 10 ns
+     - +4,719.7 ps
+   * - Workload throughput
+     - at least 120 matrices/us
+     - 121.4 matrices/us
+   * - Latency, buffer read to result write
+     - at most 380 cycles
+     - 357 cycles (latency check)
+   * - SLVT share
+     - at most 28% of instances
+     - 24.75% of 125,128 (area check)
+   * - Static drop
+     - at most 3% per rail
+     - 1.02% VDD, 0.98% VSS at 186.4 mW
+   * - Port registers from the mean clock arrival
+     - within 30 ps
+     - 15.3 ps at SS
+   * - Banned instances
+     - none
+     - none in the layout, no banned name in the RTL
+   * - Slot
+     - outline, pins, pin order, macros, grid of the 1.41 GHz layout
+     - equal (slot check)
+
+The mean clock arrival at SS is 340.6 ps by sign-off timing, within the clock section's aim of 350 ps.
+The arrivals at SS spread over 47.8 ps (297.4 to 345.2 ps by the project's clock check with the flow's
+parasitics), against the aim of 30 ps: the taps are evened to the latest, and the means of the taps
+still differ by up to 22 ps (run C5). The grade's insertion delays per corner and its supply figures are
+in the integration guide.
+
 Internal interfaces
 -------------------
 

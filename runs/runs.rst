@@ -301,3 +301,14 @@ area without the SRAMs.
      - not run
      - 17,458
      - ``c5-read-hold-region.rst``
+   * - G2
+     - whole sign-off run of the 1,500 MHz grade at 667 ps on the updated kit: SIGNOFF PASS (28 passed),
+       recorded; own checks, slot check, equivalence and hand-off views pass
+     - 125,128
+     - +36.9 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     -
+     - pass
+     - 17,461
+     - ``g2-grade-signoff.rst``
