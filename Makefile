@@ -185,24 +185,30 @@ define signoff_and_checks
 endef
 
 # Sign-off of the 1.41 GHz block, its ECO for the kit update and the 1,500 MHz grade
-# The three builds run one after another, and the three sign-off runs side by side, each started a few
-# minutes after the last so that their largest steps do not meet. Each writes build/signoff/NAME.out.
+# The three builds run one after another, then the sign-off runs in two lanes side by side: the 1.41 GHz
+# block and then its ECO in one, the grade in the other, started a few minutes later so that their
+# largest steps do not meet. Three runs side by side took more than the machine's 47 GB: in run V2 the
+# kernel stopped the ECO's run, whose sign-off process held 12.2 GB. Each run writes
+# build/signoff/NAME.out and its status to build/signoff/NAME.status.
 SIGNOFF_STAGGER ?= 300
 
 signoff:
 	$(MAKE) --no-print-directory GRADE=1410 synth finish
 	$(MAKE) --no-print-directory GRADE=1410 eco
 	$(MAKE) --no-print-directory GRADE=1500 synth finish
-	@mkdir -p build/signoff; start=$$SECONDS; \
-	$(MAKE) --no-print-directory GRADE=1410 signoff-build > build/signoff/frozen.out 2>&1 & frozen=$$!; \
-	sleep $(SIGNOFF_STAGGER); \
-	$(MAKE) --no-print-directory GRADE=1410 eco-signoff > build/signoff/eco.out 2>&1 & eco=$$!; \
-	sleep $(SIGNOFF_STAGGER); \
-	$(MAKE) --no-print-directory GRADE=1500 signoff-build > build/signoff/grade.out 2>&1 & grade=$$!; \
-	wait $$frozen; frozen_status=$$?; wait $$eco; eco_status=$$?; wait $$grade; grade_status=$$?; \
+	@mkdir -p build/signoff; rm -f build/signoff/*.status; start=$$SECONDS; \
+	( $(MAKE) --no-print-directory GRADE=1410 signoff-build > build/signoff/frozen.out 2>&1; \
+	  echo $$? > build/signoff/frozen.status; \
+	  $(MAKE) --no-print-directory GRADE=1410 eco-signoff > build/signoff/eco.out 2>&1; \
+	  echo $$? > build/signoff/eco.status ) & \
+	( sleep $(SIGNOFF_STAGGER); \
+	  $(MAKE) --no-print-directory GRADE=1500 signoff-build > build/signoff/grade.out 2>&1; \
+	  echo $$? > build/signoff/grade.status ) & \
+	wait; \
 	for name in frozen eco grade; do echo "== $$name"; grep -E '^(SIGNOFF |sign-off command|own-)' build/signoff/$$name.out; done; \
-	echo "1.41 GHz block: $$([ $$frozen_status -eq 0 ] && echo PASS || echo FAIL), ECO: $$([ $$eco_status -eq 0 ] && echo PASS || echo FAIL), 1,500 MHz grade: $$([ $$grade_status -eq 0 ] && echo PASS || echo FAIL), in $$(( (SECONDS - start) / 60 )) minutes"; \
-	[ $$frozen_status -eq 0 ] && [ $$eco_status -eq 0 ] && [ $$grade_status -eq 0 ]
+	verdict() { [ "$$(cat build/signoff/$$1.status 2>/dev/null)" = 0 ] && echo PASS || echo FAIL; }; \
+	echo "1.41 GHz block: $$(verdict frozen), ECO: $$(verdict eco), 1,500 MHz grade: $$(verdict grade), in $$(( (SECONDS - start) / 60 )) minutes"; \
+	[ "$$(verdict frozen)$$(verdict eco)$$(verdict grade)" = PASSPASSPASS ]
 
 # Sign-off of the build that GRADE selects, with its own checks
 signoff-build signoff-frozen: synth finish
