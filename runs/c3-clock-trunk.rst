@@ -139,5 +139,5 @@ The project's clock check passes at every corner, with port registers within 17.
 counts the SRAM clock pins, which the timer does not mark as macros, and they set both ends of its range
 (343.6 and 438.1 ps at SS). It also estimates the wires from the placement at the resistance of M5, and
 reads the flops from 389.7 to 433.6 ps at SS, where the timer on the flow's extraction reads 330.6 to
-360.0 ps. The routed netlist proves equal to the RTL (``make eqcheck``, 28 s). The whole sign-off run,
+360.0 ps. The routed netlist proves equal to the RTL (``make equiv``, which then had another name, 28 s). The whole sign-off run,
 with DRC, LVS, IR drop and power, was not made on this layout.
