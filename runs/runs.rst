@@ -312,3 +312,13 @@ area without the SRAMs.
      - pass
      - 17,461
      - ``g2-grade-signoff.rst``
+   * - V2
+     - clean checkout of ab20bfd, ``make signoff`` with ``--release``, three runs side by side: block and grade passed every check that had ended; the ECO's run was stopped for memory
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``v2-release.rst``
