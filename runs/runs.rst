@@ -313,7 +313,7 @@ area without the SRAMs.
      - 17,461
      - ``g2-grade-signoff.rst``
    * - V2
-     - clean checkout of ab20bfd, ``make signoff`` with ``--release``, three runs side by side: block and grade passed every check that had ended; the ECO's run was stopped for memory
+     - clean checkout of ab20bfd, ``make signoff`` with ``--release``, three runs side by side: 1.41 GHz block and grade SIGNOFF PASS (release, 109 and 103 min); the ECO's run stopped for memory
      -
      -
      -

@@ -30,11 +30,25 @@ own checks then ran and passed, but its run gave no verdict. The other two runs 
 
 .. code-block:: text
 
-   (the two runs had passed every check but DRC and mutants, which were still running, when this
-   record was written; the 1.41 GHz block through gatesim at 5,253 s, the grade at 4,449 s)
+   PASS  drc          3 of 3 items passed, 6392 s
+   PASS  mutants      2 of 2 items passed, 6567 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_matrices_per_us=114.2 ... power_mw=181.54 period_ns=0.709 setup_slack_ns=0.030084 ...
+   SIGNOFF PASS paola_mca: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  drc          3 of 3 items passed, 6147 s
+   PASS  mutants      2 of 2 items passed, 6192 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_matrices_per_us=121.4 ... power_mw=186.4 period_ns=0.667 setup_slack_ns=0.036892 ...
+   SIGNOFF PASS paola_mca_1500: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both reports carry the release flag. The 1.41 GHz block's run took 109 minutes and the grade's 103,
+side by side.
 
 The ECO's release run was not made again within the session: alone it takes about 45 minutes after the
-1.41 GHz block's run, which had not ended when this record was written. The ECO build's sign-off stands on its whole run E3
+1.41 GHz block's run, which ended at 04:55 UTC. The ECO build's sign-off stands on its whole run E3
 (SIGNOFF PASS with every check, on the same routed DEF 8c895516...), which did not apply the release
 bars. The ECO's own checks passed in V2.
 
