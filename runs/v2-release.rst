@@ -45,7 +45,20 @@ own checks then ran and passed, but its run gave no verdict. The other two runs 
    SIGNOFF PASS paola_mca_1500: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Both reports carry the release flag. The 1.41 GHz block's run took 109 minutes and the grade's 103,
-side by side.
+side by side, and the own checks of both passed after them. ``make signoff`` ended after 156 minutes
+(27 of them building) with:
+
+.. code-block:: text
+
+   == frozen
+   sign-off command on signoff/paola_mca.toml: SIGNOFF PASS paola_mca: 29 passed; ... (exit 0)
+   own-checks: PASS
+   == eco
+   own-eco-checks: PASS
+   == grade
+   sign-off command on signoff/paola_mca_1500.toml: SIGNOFF PASS paola_mca_1500: 29 passed; ... (exit 0)
+   own-checks: PASS
+   1.41 GHz block: PASS, ECO: FAIL, 1,500 MHz grade: PASS, in 129 minutes
 
 The ECO's release run was not made again within the session: alone it takes about 45 minutes after the
 1.41 GHz block's run, which ended at 04:55 UTC. The ECO build's sign-off stands on its whole run E3
