@@ -322,3 +322,15 @@ area without the SRAMs.
      -
      -
      - ``v2-release.rst``
+   * - V3
+     - clean checkout of 84a4b79, ``make signoff`` with ``--release`` in two lanes: 1.41 GHz block, ECO
+       build and grade SIGNOFF PASS (release, 97, 112 and 96 min), own checks pass, 249 min in all;
+       declares release 1.1
+     -
+     - +30.1, +21.9 and +36.9 (sign-off)
+     - 0
+     - +7.3, +7.0 and +9.3 (sign-off)
+     -
+     - pass
+     -
+     - ``v3-release.rst``

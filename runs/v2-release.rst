@@ -67,8 +67,8 @@ bars. The ECO's own checks passed in V2.
 
 ``make signoff`` now runs two lanes side by side, the 1.41 GHz block then its ECO in one and the grade
 in the other (commit 2eafecc). Two runs side by side still took up to 33 GB of the 47 during V2.
-That form has not been run from a clean checkout; from the times above it takes about two hours after
-the builds.
+That form was run from a clean checkout of 84a4b79 in run V3 (``v3-release.rst``), where all three
+runs passed with the release bars in 249 minutes, builds included.
 
 Each record check compared the run's main figures with ``runs/signoff.csv`` (runs S6 and G2) and found
 them within 2%. No item was pending.
