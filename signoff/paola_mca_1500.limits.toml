@@ -1,6 +1,7 @@
 # Paola-MCA 1,500 MHz grade, built on the kit after its late update
 # The specification's limits, with the core clock at 667 ps in the functional mode. Port budgets,
 # register-port and shift clocks, outline, layers, drop and SRAM power are those of the 1.41 GHz design.
+# From release 1.2 the grade also carries power and area goals for its standard cells.
 
 kind = "block"
 kit = "asap7"
@@ -66,3 +67,15 @@ min = 120.0
 [[goal]]
 figure = "die_area_um2"
 max = 51439.0
+
+# Standard-cell power on the workload at the signed-off period: the block's power without the SRAMs'
+# (their Liberty tables and the 1.5 mW added for each). Release 1.1's grade read 84.3 mW.
+[[goal]]
+figure = "std_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 72.0
+
+# Standard-cell area of the routed block. Release 1.1's grade read 17,461 um2.
+[[goal]]
+figure = "cell_area_um2"
+max = 16600.0
