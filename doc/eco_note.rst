@@ -86,12 +86,12 @@ lower than in run E2, whose buffers gained slack that the margin did not ask for
 Where the added capacitance bit
 -------------------------------
 
-The block's wire capacitance rose from 117.1 to 126.4 pF (7.9%, run E2), since 79% of its routed wire
-lies on M2 to M5. The worst setup slack at SS fell by 8.2 ps against run S6. In run E3 the worst path
-runs from an SRAM wrapper's read data register into the column ordering
+The block's wire capacitance rose from 117.1 to 126.2 pF (7.8%, runs S6 and E3), since 79% of its routed
+wire lies on M2 to M5. The worst setup slack at SS fell by 8.2 ps against run S6. In run E3 the worst
+path runs from an SRAM wrapper's read data register into the column ordering
 (``u_buffer.u_column_order.norm_word``), and the rotators' add and register stages, routed mostly on M2
 and M3 (census U1: 84% of their wire capacitance on M2 to M5), follow within 5 ps. Slew grew by 5 to
-10 ps, and the clock's mean arrival at SS by 2.8 ps (run E2).
+10 ps, and the clock's mean arrival at SS by 2.8 ps (run E3).
 
 What went unchecked
 -------------------
@@ -103,6 +103,6 @@ black boxes. The extraction rules hold one model, so the three corners share the
 
 The ECO times both corners in one session. There, paths from and to ports read up to 10 ps worse at SS
 and 27 ps worse at FF than sign-off reads them, because their budgets count from a mean clock arrival
-that the session works out otherwise. Register-to-register paths agree within 5 ps at SS and 2.3 ps at
+that the session works out otherwise. Register-to-register paths agree within 5.1 ps at SS and 2.3 ps at
 FF (run E3). Repair itself was not needed. In a trial with a setup aim of 25 ps, sizing found no move
 and repair then added 191 buffers for 4.2 ps, so a future miss is best looked at path by path.

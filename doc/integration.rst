@@ -9,8 +9,8 @@ block runs on ``clk`` at 709 ps and on ``cfg_clk`` at 10 ns, asynchronous to eac
 supply on M9.
 
 The behaviour of the ports is given in the interface description, and the workings of the block in the
-specification. The views are those of the ECO build for the kit's late update (run E2), which the
-sign-off command passed with the updated Liberty and extraction rules. Unless a figure names another
+specification. The views are those of the ECO build for the kit's late update, which the sign-off
+command passed with the updated Liberty and extraction rules in run E3. Unless a figure names another
 run, it comes from that build.
 
 Views
@@ -203,14 +203,16 @@ strip, and an H-tree from there reaches eight taps, one for each 56 um column, b
 balanced over every register and SRAM of the core. ``cfg_clk`` enters at the east edge and feeds its own
 small tree for the register port. The block has no clock output and no generated clock.
 
-The block's own clock check (``make own-clocks``) on the routed layout of the ECO build (run E2), with
-the parasitics of the hand-off views, gave these arrivals at the registers, from the clock pin, midway
-between the early and late derated times. The timing models carry the insertion delay from the extracted
-parasitics as their ``min_clock_tree_path`` and ``max_clock_tree_path``, with the early and late
-derates. Those are the latencies that your timer sees. The model's figures below are for a rising edge
-that arrives with no slew, and they grow with the slew at the clock pin.
+The block's own clock check (``make own-clocks``), with the parasitics of the hand-off views, gave these
+arrivals at the registers, from the clock pin, midway between the early and late derated times. It ran on
+the ECO build of run E2, which held 232 repair buffers that run E3 no longer adds, and was not run again
+on E3's layout. Sign-off reads the same mean arrival of ``clk`` at SS on both (362.3 ps). The timing
+models carry the insertion delay from the extracted parasitics as their ``min_clock_tree_path`` and
+``max_clock_tree_path``, with the early and late derates. Those are the latencies that your timer sees.
+The model's figures below are for a rising edge that arrives with no slew, and they grow with the slew at
+the clock pin.
 
-.. list-table:: Insertion delay of the ECO build, ps
+.. list-table:: Insertion delay of the ECO build of run E2, ps
    :header-rows: 1
 
    * - Clock
@@ -305,7 +307,7 @@ flow's parasitics, and its models' insertion from ``make grade-handoff``:
      - 3.7
      - 127.0 to 140.8
 
-Against the ECO build above, the grade's mean arrival at SS is 22.3 ps earlier on ``clk`` and 43.9 ps
+Against run E2's figures above, the grade's mean arrival at SS is 22.3 ps earlier on ``clk`` and 43.9 ps
 earlier on ``cfg_clk`` (own checks), so balance to the views of the grade that you build.
 
 Balance your tree to the model's latency, not to the clock pin. The registers on port paths lie within
@@ -319,9 +321,10 @@ Each budget is the time that the block leaves to the logic outside it. It counts
 of the port's clock at the block's registers, not from the clock pin. In the constraints this is the
 ``-reference_pin`` of each ``set_input_delay`` and ``set_output_delay``, a register whose arrival is
 nearest the mean at every corner (``u_buffer.g_bank[1].g_lane[5].u_sram.rdata[56]`` for ``clk`` and
-``u_regs.u_port.wdata_q[7]`` for ``cfg_clk`` in the views of the ECO build). The budgets assume a
-``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each output. The whole sign-off runs met them in
-both modes at SS, TT and FF: run S6 on the signed-off design and run E2 on the ECO build.
+``u_regs.u_port.wdata_q[7]`` for ``cfg_clk`` in the views written from run E2's layout). The budgets
+assume a ``BUFx2_ASAP7_75t_R`` driving each input and 4 fF on each output. The whole sign-off runs met
+them in both modes at SS, TT and FF: run S6 on the 1.41 GHz block, run E3 on the ECO build and run G2
+on the 1,500 MHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -429,11 +432,11 @@ Connect every strap from above, through V9. The block has no ring and no pin on 
    :header-rows: 1
 
    * - Figure
-     - ECO build, run E2
+     - ECO build, run E3
    * - Power at TT, bench workload
      - 182.3 mW
    * - Of which standard cells
-     - 84.5 mW
+     - 84.4 mW
    * - Of which SRAMs, from their Liberty
      - 70.8 mW (3.9 mW each)
    * - Of which SRAMs, added by the specification
@@ -441,9 +444,9 @@ Connect every strap from above, through V9. The block has no ring and no pin on 
    * - Current at 0.7 V, whole block
      - 260.4 mA
    * - Current without the SRAMs' Liberty power
-     - 159.3 mA
+     - 159.2 mA
    * - Current without any SRAM power
-     - 120.7 mA
+     - 120.6 mA
    * - Static drop inside the block, VDD and VSS
      - 1.07% (7.46 mV) and 0.90% (6.27 mV)
 
@@ -451,10 +454,11 @@ The block's own drop was computed with ideal supplies on every one of its M9 pin
 of 3% on each rail. The drop in your grid and bumps comes on top of it, so you must feed the M9 straps
 densely (the specification, section Power grid, gives the block's grid).
 
-The power and current figures come from the sign-off command's report of run E2 and were split with
+The power and current figures come from the sign-off command's report of run E3 and were split with
 ``scripts/power_split.py``. The block's figure holds each SRAM's power from its Liberty tables and, on
-top of it, the 1.5 mW that the specification adds for each SRAM. If your chip budget already counts the SRAMs from their Liberty, add 159.3 mA for the block. If
-it counts them from an estimate of its own, add 120.7 mA. Otherwise use the whole 260.4 mA.
+top of it, the 1.5 mW that the specification adds for each SRAM. If your chip budget already counts the
+SRAMs from their Liberty, add 159.2 mA for the block. If it counts them from an estimate of its own, add
+120.6 mA. Otherwise use the whole 260.4 mA.
 
 The 1,500 MHz grade has the same straps. Its figures, from the sign-off command's report of run G2 at
 667 ps, split with ``scripts/power_split.py``:
@@ -535,13 +539,13 @@ otherwise count the clock ports' driver into every arc. The reference registers 
 constraints were chosen with all three corners loaded, so one file serves every corner.
 
 ``make handoff-check`` finds every view, and checks that each port of the netlist is a pin of the
-abstract, of each timing model and of the pin list, that each timing model is the cell ``paola_mca``
-in the library named after its file and has ``clk`` and ``cfg_clk`` as clock pins, that each corner's
+abstract, of each timing model and of the pin list, that each timing model is the cell ``paola_mca`` in
+the library named after its file and has ``clk`` and ``cfg_clk`` as clock pins, that each corner's
 parasitics name the block and hold nets, and that each mode's constraints create both clocks without a
 variable, ``proc`` or ``source``. It fails on a missing view, pin, clock or net. On the views of the ECO
-build it passed every item. On a copy with one abstract pin, one clock attribute and one corner's
-parasitics removed, it failed exactly these three, and on a copy without one shift model and with
-another's library renamed, exactly those two (run H2).
+build of run E2 it passed every item (runs H2 and V1). On a copy with one abstract pin, one clock
+attribute and one corner's parasitics removed, it failed exactly these three, and on a copy without one
+shift model and with another's library renamed, exactly those two (run H2).
 
 Timing models against flat timing
 ---------------------------------
@@ -560,7 +564,7 @@ A model and flat timing differ in two ways here. The model gives each pin a lump
 flat timing drives the port's net with its resistance, and it interpolates tables taken at eight slews
 (0 to about 320 ps) and four or five loads. Together they moved a group's slack by at most 1.63 ps on
 this block. The tolerance is 3 ps, about twice that and under half the block's hold margin of 7.0 ps
-at FF (run E2). A group outside it, or a group that has a path in one view only, fails the target, and
+at FF (run E3). A group outside it, or a group that has a path in one view only, fails the target, and
 so does a missing or unreadable result.
 
 Flat timing of an output takes credit for the clock path that the launching register shares with the
@@ -573,8 +577,8 @@ The model's clock-to-output arcs are written without derate, and your timer dera
 and hold arcs already hold the block's derates of 0.95 and 1.05. The comparison ran with those derates
 on the model as well.
 
-The table gives the model's slack less the flat slack, setup and hold, in ps, for run H2 on the views
-of the ECO build. The figures are the same to 0.01 ps in the func and shift modes. At an output the two
+The table gives the model's slack less the flat slack, setup and hold, in ps, for run H2 on the views of
+run E2's ECO build. The figures are the same to 0.01 ps in the func and shift modes. At an output the two
 views have the same required time, so the difference is the clock-to-output difference with its sign
 turned.
 
@@ -693,6 +697,9 @@ What was not checked
 * The timing models were compared with flat timing of the block alone (run H2), not inside a chip, and
   with the sign-off command's port drive and load only. Other drivers and loads fall elsewhere in the
   models' tables and were not tried.
+* The views, their check, the comparison with flat timing and the own clock check were made on run
+  E2's ECO build and not again on run E3's, which has neither E2's 232 repair buffers nor its 783 nets
+  routed again.
 * The models leave out the exceptions with ``-to``, the crossing bounds into the synchronizers, which
   makes them tighter, not looser. No mode times ``scan_en`` or ``scan_mode``, so the tester must settle
   them before the clock edges that depend on them.

@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 709 ps
+     - core clock, 709 ps (667 ps in the 1,500 MHz grade)
    * - ``rst_n``
      - in
      - 1

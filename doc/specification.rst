@@ -258,10 +258,11 @@ matrices then take ``256*II + 1024`` cycles, which gives 101 M matrices/s at ``I
 against the front end's peak of 100 M. At ``II = 12`` it would be 94 M. Steady 256-tone segments run at
 141 M matrices/s, one matrix every ten cycles.
 
-The rotator count sets the size. At 21 rotators the block synthesizes to about 102,000 cells (102,473 in
-run S3), of which 22,535 are registers. This count takes the place of the plan's ceiling of 100,000 cells,
-which the 21 rotators needed for ``II = 10`` exceed by 2.5%. It stays within what one sign-off level fits
-on the build machine (about 110,000 cells).
+The rotator count sets the size. At 21 rotators the netlist that is built now has 103,086 cells by the
+sign-off command's count (run S6), of which 22,535 are registers. Run S3 had brought it to 102,473
+before the RTL freeze. This count takes the place of the plan's ceiling of 100,000 cells, which the 21
+rotators needed for ``II = 10`` exceed by 3.1%. It stays within what one sign-off level fits on the build
+machine (about 110,000 cells).
 
 The project's latency check (``make own-latency``) measures 357 cycles for every matrix, from the edge
 at which a buffer SRAM samples the read to the edge at which a result SRAM samples the write.
@@ -390,7 +391,9 @@ setup and hold on every input. The kit's simulation model ORs each written word 
 project uses its own model (``sim/fakeram_256x64.sv``), in which a write stores the word and every access
 returns the old word. The macro's Liberty has internal power tables and 129 uW of leakage, which give
 3.9 mW a macro on the bench workload at TT, and sign-off adds 1.5 mW a macro on top of that. A power
-figure of the block therefore holds 5.4 mW for each SRAM (97.8 mW of the 181.5 mW of run S6).
+figure of the block therefore holds 5.4 mW for each SRAM (97.8 mW of the 181.5 mW of run S6). On the
+grade's workload at 667 ps the Liberty power is 4.2 mW a macro, so the SRAMs hold 102.1 mW of the
+186.4 mW of run G2.
 
 Floorplan
 ---------
@@ -439,11 +442,11 @@ Power grid
 
 M1 and M2 carry the rails. Straps on M5 and M6 (5.4 um pitch) and on M7, M8 and M9 (10.8 um) join the
 rails to the top mesh, whose M9 straps are the block's supply pins. At the first pitches (10.8 um and
-21.6 um) the static drop was 3.1% on VDD and 3.3% on VSS at 176 mW, worst in the rows along the north and
-south edges; at these it is 1.0% (7.1 mV at 178 mW). M7 is needed because M6 and
-M8 are both horizontal. Over each SRAM a macro grid of M5 straps at 4.32 um crosses the SRAM's M4 supply
-pins. The vias between M6 and M7 and between M8 and M9 use a wider cut pitch, since the default arrays
-break the kit's via spacing rules. Signals never use M8 or M9.
+21.6 um) the static drop was 3.1% on VDD and 3.3% on VSS at 176 mW (run S4), worst in the rows along the
+north and south edges. At these pitches it is 1.06% on VDD and 0.89% on VSS at 181.5 mW (run S6). M7 is
+needed because M6 and M8 are both horizontal. Over each SRAM a macro grid of M5 straps at 4.32 um crosses
+the SRAM's M4 supply pins. The vias between M6 and M7 and between M8 and M9 use a wider cut pitch, since
+the default arrays break the kit's via spacing rules. Signals never use M8 or M9.
 
 Static IR drop must stay within 3% of the supply on each rail. It is computed from the same power as
 the block's figure, with each SRAM's Liberty power plus 1.5 mW.
@@ -505,7 +508,7 @@ arrival. Their pins are taken off the clock net before the tree is built, which 
 SRAMs a macro tree of their own, and each is then driven by its own buffer from the input net of the
 nearest clock gate. ``cfg_clk`` has its own small tree from the east pin.
 
-.. list-table:: Clock tree at sign-off (run C3)
+.. list-table:: Clock tree at sign-off (run S6, with the port registers at TT and FF from run C3)
    :header-rows: 1
 
    * - Corner
@@ -684,6 +687,12 @@ order, its macro placement and its power grid; the project's slot check compares
 1.41 GHz routed layout. The signed-off 1.41 GHz layout and its ECO are not changed by the grade: the
 grade's settings apply only under ``GRADE=1500``.
 
+.. figure:: images/routed_1500.png
+   :width: 600
+   :alt: Routed layout of the 1,500 MHz grade
+
+   The grade's routed layout, as run G2 signed it off (drawn by ``make grade-picture``).
+
 What changed for the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -738,7 +747,7 @@ Budgets at 667 ps
 ~~~~~~~~~~~~~~~~~
 
 Worst setup slack of each class on the grade's routed layout (run G2's layout, ``scripts/path_classes.tcl``
-at SS with the flow's parasitics and 5% derate), against the same classes of the 1.41 GHz block:
+at SS with the flow's parasitics and 5% derate):
 
 .. list-table::
    :header-rows: 1
