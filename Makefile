@@ -54,7 +54,7 @@ LAYOUT_PICTURE := scripts/layout_picture.tcl
 
 include tools/tools.mk
 
-.PHONY: all check sim synth floorplan place cts route finish placed-def placed-netlist \
+.PHONY: all check sim array-test synth floorplan place cts route finish placed-def placed-netlist \
   signoff-bench bench-negative signoff-early floorplan-check layout-report equiv equiv-placed signoff signoff-frozen \
   signoff-build proof picture kit-platform clean FORCE
 
@@ -68,7 +68,11 @@ stamp = @mkdir -p $(STAMP_DIR); sha256sum $(2) > $(1).new; \
 all: finish
 
 # Tests
-check: sim
+# The rotation array's own test runs both grades, with idle slots, empty windows and resets in traffic.
+check: sim array-test
+
+array-test:
+	bash tests/array/run.sh $(abspath build/array)
 
 sim: $(DESIGN_JSON)
 	$(call require,$(SIM_TOOL))

@@ -2,6 +2,7 @@
   "top": "paola_mca",
   "files": [
     "rtl/paola_schedule_pkg.sv",
+    "rtl/paola_grade_pkg.sv",
     "rtl/paola_tables_pkg.sv",
     "rtl/report_pkg.sv",
     "rtl/array_delay_line.sv",

@@ -225,8 +225,147 @@ Found during design
 The grade's worst paths were read by class after its first placement at 667 ps (run G0): every class
 stood within 1.2 ps of the clock, and repair and the clock structure closed them. No RTL change was made
 for speed, so no register was added inside the gain stage and there was no change to put to a reviewer.
-The grade's only RTL difference is the clock-gate wrapper, which names the x2 cell because the kit's
-update bans the x1 cell; it is the ECO's change, with the same function. Had an RTL change been needed,
-it was to be a parameter that leaves the 1.41 GHz netlist as it is, reviewed against the schedule, the
-latency bound, the recirculation loop, the lockstep followers, scan and clock gating before it was
-built (specification, section "1,500 MHz grade").
+In release 1.1 the grade's only RTL difference was the clock-gate wrapper, which names the x2 cell
+because the kit's update bans the x1 cell; it is the ECO's change, with the same function. The power
+recovery of release 1.2 adds the idle hold below, as a grade parameter that leaves the 1.41 GHz netlist
+as it is.
+
+1,500 MHz grade, release 1.2: idle hold
+---------------------------------------
+
+The idle hold adds the grade parameter ``HOLD_IDLE``, which is 1 in the grade's package and 0 in the
+1.41 GHz one. With it set, each level of a rotator (the operand stage, the nine micro-rotations and the
+result chain stages) is clocked through a gate of its own, whose enable is the validity of the operation
+at that level, so registers hold in idle slots and empty issue windows. The change to the RTL, to the
+schedule generator's ``VALID_AGE`` table and to the array testbench was reviewed against the
+specification's sections on the rotation array, throughput and latency, clocks, resets and test, and the
+1,500 MHz grade, before the grade was built with it. Cycles are counted from the issue cycle ``T`` of a
+matrix, and an operation at time ``t`` loads level ``j`` at the edge that ends cycle ``T + t + j``. The
+array testbench was run for both grades in Verilator and in the simulator, with and without the window
+pattern, and on five altered copies of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The enable of an operation's level 0 must be read in cycle ``T + t - 1``. Operation 2 (rotator 2,
+       ``t = 1``) is read in the issue cycle itself, from ``accept``. Operation 65 (rotator 7, ``t = 92``,
+       age 10) is read in cycle ``T + 91`` from ``valid_history[9]``, which holds the matrix from
+       ``T + 91`` to ``T + 100``. At the boundary, ``t = 11`` reads ``valid_history[0]`` in ``T + 10`` and
+       ``t = 12`` reads ``valid_history[1]`` in ``T + 11``.
+     - none
+     - None needed: the age ``floor((t + 8) / 10)`` names the right matrix for every time from 1 to 336,
+       and the package's table equals what the generator writes. Only slot 1 reads ``accept``, which the
+       generator's rule ``t >= 1`` ensures. A bound on the age that the generator checked could not fail
+       while every operation ends before the result is read (the latest starts at 336, age 34 of 35), so
+       it was taken out.
+     - Array testbench, grade build (321 passed, 274 with the window pattern). It fails with one slot's
+       age one matrix late (rotator 9, slot 0), 31 of 321 results wrong.
+   * - R2
+     - Operation 2 leaves its y result in the last stage register in cycle ``T + 12``. Chain y stages 1
+       and 2 of rotator 2 (levels 11 and 12) must load it at the ends of ``T + 12`` and ``T + 13``,
+       because operation 20 reads tap 2 at ``T + 14``. When the next window is empty, no stage may move
+       or keep a value that a later reader needs.
+     - none
+     - None needed: each chain stage loads with the validity of the operation whose value reaches it, so
+       a value moves in exactly the cycles it did before, and a stage keeps an old value only where it
+       used to load an idle one, which nothing reads. The stores still shift on the array gate in their
+       slot and take the result register in the producer's result cycle.
+     - Array testbench with the window pattern. Chain stages moved one level early fail 318 of 321.
+   * - R3
+     - Leader 65 (rotator 7, ``t = 92``) has follower 66 in lockstep (rotator 8, ``t = 92``) and follower
+       67 three cycles later (rotator 7, ``t = 95``). Follower 67 reads the leader's decision for
+       micro-rotation ``k`` from tap 3 of the decision line at ``T + 96 + k``, and its quadrant from tap 2
+       at ``T + 95``.
+     - none
+     - None needed: leader and followers have gates of their own, but every enable is the same matrix's
+       bit (``valid_history[9]``) carried down the same number of levels, so each side loads in the
+       cycles that the schedule gives. The decision line stays on the array gate and samples the
+       leader's level ``k`` register at ``T + 93 + k``, after the leader's own enable has loaded it.
+     - Array testbench, both grades and both patterns.
+   * - R4
+     - With ``scan_en`` high, every flop behind the 262 new level gates must take each shift clock, and
+       the 262 level validity flops must be on the chains.
+     - none
+     - None needed in the RTL: every level gate has ``scan_en`` on its test enable, so it passes every
+       clock in shift. The validity flops are plain flops with a synchronous reset, which the scan
+       replacement turns into scan flops like every flop but the reset synchronizers'. The array
+       testbench holds ``scan_en`` low, so shift is checked only on the netlist.
+     - Planned: scan shift check on the grade's netlist built with the change.
+   * - R5
+     - A gate enable reached through logic from a far register could miss the gate's setup at 667 ps or
+       glitch.
+     - none
+     - None needed: every gate takes its enable straight from a validity flop, and the ICG's latch holds
+       it while the clock is high. Ahead of the first validity flop there is one AND and an OR of at most
+       ten terms. ``accept`` reaches only rotators 0 to 6, which already read the buffer's output
+       register, and each bit of ``valid_history`` reaches at most seven neighbouring rotators, a shorter
+       span than the existing path from ``busy`` to the 104 store gates.
+     - Planned: setup and clock-gating checks of the grade's placement with the change.
+   * - R6
+     - A reset with 31 matrices in flight, then a matrix in the first issue slot after release. The
+       validity lines must clear, and no operation of the new matrix may read what an operation of a
+       dropped matrix left in a held register.
+     - none
+     - None needed: the reset clears ``valid_history``, ``busy``, the slot rings and every level validity
+       flop, all of which run on the free clock. No gated register has a reset in either grade, and every
+       register that a valid operation reads was loaded before by an operation of the same matrix.
+     - Array testbench with the window pattern (resets with 31 and 16 matrices in flight, 47 dropped,
+       274 passed in both grades).
+   * - R7
+     - With ``HOLD_IDLE = 0`` the 1.41 GHz netlist must stay as signed off.
+     - none
+     - None needed: the array takes the ``g_free`` branch with the level clocks tied low, the rotator
+       clocks every stage on its clock input, and every delay line takes the ``g_line_clock`` branch on
+       the array gate, so each flop keeps its clock and data. The design description only gains the
+       grade package. Synthesized and laid out again with the change, the 1.41 GHz block gave run S6's
+       routed DEF bit for bit.
+     - ``make frozen-def-check`` (routed DEF against run S6). Array testbench, 1.41 GHz build.
+   * - R8
+     - The hold must not change the array latency of 348 cycles or the 357 cycles from buffer read to
+       result write.
+     - none
+     - None needed: no register is added on the data path, and the schedule package differs only by the
+       new table.
+     - Array testbench, which checks every result at ``ARRAY_LATENCY``. Planned: latency check on the
+       grade built with the change.
+   * - R9
+     - A level that no valid operation has loaded since power-up stays X in four states, and the decision
+       line and the next stage's adders read it in every cycle.
+     - none
+     - None needed: such an X reaches a register only through an enable of a valid operation, which has
+       loaded the level first. Note that rotators 1, 3, 5, 8, 13 and 14 have no decision line, so their
+       array gate drives no flop in the grade and should be dropped by synthesis.
+     - Array testbench in the simulator (four states), both grades and both patterns.
+   * - R10
+     - The code, mode and chain lines load each stage from its neighbour with no logic between. With a
+       gate for each level, about 1,770 such flop-to-flop paths (45 code and mode bits in each rotator,
+       46 chain stages of 18 bits) and 150 decision line inputs now run between the branches of two gates
+       instead of one. The change also adds 262 gates and 262 flops, about 168 um2, while the grade's
+       cells already cover 17,461 um2 against the goal of 16,600 um2.
+     - moderate
+     - No RTL fault. If the grade's placement shows hold buffers on these paths, put the code and mode
+       lines back on the array gate, which is safe because each of their stages is read only by the
+       operation at the same level. Weigh hold buffer and cell area against run W0 before the change is
+       adopted.
+     - Planned: the grade's placement with the change, its hold buffers and cell area against run W0.
+   * - R11
+     - The issue lock proof reads its own file list, which lacks the grade package, so both tasks stop
+       at elaboration with ``unknown package 'paola_grade_pkg'`` at line 3 of ``rtl/rotation_array.sv``
+       (seen by elaborating the task's files).
+     - moderate
+     - The proof reads the grade package, and a third task proves the lock on the grade's RTL with the
+       idle hold.
+     - ``make proof``: the lock holds on both grades (44 s each) and the free-slot copy fails.
+   * - R12
+     - The array testbench runs gaps of 1 to 40 empty windows and resets in mid-traffic against the model,
+       and it fails on a wrong age, but no make target or CI step runs it.
+     - moderate
+     - ``make check`` runs the array testbench (``make array-test``, 91 s), so CI runs it too.
+     - ``make array-test``.

@@ -460,6 +460,12 @@ def resolve(sched):
     return sched
 
 
+def valid_age(time, ii):
+    """Where an operation's matrix validity sits one cycle before its select, so that a register can hold it
+    when the select comes: 0 while the matrix issues, k at valid_history[k-1], which shifts in every issue slot."""
+    return (time - 2 + ii) // ii
+
+
 def check(sched):
     """Checks every dependency, slot and bound. Returns a list of faults."""
     faults = []
@@ -663,10 +669,12 @@ def emit_package(sched, command):
     y_negate = [[0] * ii for _ in range(rotators)]
     leader = [[0] * ii for _ in range(rotators)]
     delta = [[0] * ii for _ in range(rotators)]
+    age = [[0] * ii for _ in range(rotators)]
     for op in sched.ops:
         rotator, time = sched.place[op.index]
         slot = time % ii
         mode[rotator][slot] = 1 if op.vectoring else 2
+        age[rotator][slot] = valid_age(time, ii)
         x_physical, y_physical = sched.operand[op.index]
         x_source[rotator][slot] = index(x_physical)
         y_source[rotator][slot] = index(y_physical)
@@ -753,6 +761,8 @@ def emit_package(sched, command):
     lines += emit_list('STORE_PORT', 1, store_port, 'STORES')
     lines += emit_list('STORE_SLOT', 8, store_slot, 'STORES')
     lines += emit_list('STORE_DEPTH', 8, store_depth, 'STORES')
+    lines += ['', '  // Matrix of each slot, read in the cycle before its select: 0 the one that issues, k valid_history[k-1]']
+    lines += emit_table('VALID_AGE', 8, age)
     lines += ['', '  // Result']
     lines += emit_list('OUTPUT_SOURCE', 16, output_source, '4')
     lines += [

@@ -82,12 +82,37 @@ def random_matrices(count, seed):
     return cases
 
 
+def window_pattern(seed):
+    """Issue windows for the array test: 1 issues the next matrix, 0 leaves the window empty and 2 resets the
+    array in mid-traffic. The testbench goes on back to back after the pattern."""
+    codes = [0]
+
+    # Runs of matrices between gaps of one window to more than the valid history
+    runs = [1, 2, 3, 5, 8, 1, 13, 2, 1, 4, 1, 6, 1, 3]
+    gaps = [1, 2, 3, 4, 5, 7, 10, 11, 17, 33, 34, 35, 36, 40]
+    for run, gap in zip(runs, gaps):
+        codes += [1] * run + [0] * gap
+
+    # Regular gaps, so that every slot's age meets both states
+    codes += [1, 0] * 20 + [1, 1, 0] * 10 + [1, 0, 0] * 10 + [0, 1, 1, 1] * 8
+
+    # Resets with matrices in flight, then a matrix at once or after a gap
+    codes += [1] * 20 + [2] + [1] * 5
+    codes += [1, 0, 0, 1, 0] * 6 + [2, 0, 1, 1]
+
+    # Random windows
+    rng = np.random.default_rng(seed)
+    codes += [int(value) for value in rng.random(300) < 0.6]
+    return codes
+
+
 def main():
     parser = argparse.ArgumentParser(description='Rotation array self-check vectors')
     parser.add_argument('--n', type=int, default=9)
     parser.add_argument('--random', type=int, default=300)
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--out', help='folder for matrices.hex and sigma.hex')
+    parser.add_argument('--windows', action='store_true', help='also write windows.hex, a pattern of issue windows')
     args = parser.parse_args()
 
     ops, outputs = schedule.build_graph()
@@ -135,6 +160,12 @@ def main():
             handle.write('\n'.join(sigmas) + '\n')
         with open(os.path.join(args.out, 'vectors.count'), 'w') as handle:
             handle.write('%d\n' % len(matrices))
+        if args.windows:
+            codes = window_pattern(args.seed)
+            with open(os.path.join(args.out, 'windows.hex'), 'w') as handle:
+                handle.write('\n'.join('%x' % code for code in codes) + '\n')
+            print('wrote %d windows (%d matrices, %d resets) to %s' % (
+                len(codes), codes.count(1), codes.count(2), args.out))
         print('wrote %d vectors to %s' % (len(matrices), args.out))
 
     print('%d passed, %d failed' % (len(cases) - failures, failures))

@@ -1,6 +1,6 @@
 // Rotation array
 module rotation_array
-  import paola_schedule_pkg::*;
+  import paola_schedule_pkg::*, paola_grade_pkg::*;
 (
   input  logic         clk,
   input  logic         rst,
@@ -85,6 +85,12 @@ module rotation_array
     logic signed [17:0] result_x;
     logic signed [17:0] result_y;
 
+    // Number the levels of the pipeline: 0 the operand stage, k+1 stage k, then the result chains' stages
+    localparam int LEVELS = OPERATION_LATENCY
+        + ((CHAIN_X_DEPTH[r] > CHAIN_Y_DEPTH[r]) ? CHAIN_X_DEPTH[r] : CHAIN_Y_DEPTH[r]);
+
+    logic [LEVELS-1:0] level_clk;
+
     clock_gate u_gate (
       .clk         (clk),
       .enable      (busy),
@@ -101,6 +107,46 @@ module rotation_array
       end else begin
         local_slot <= {local_slot[II-2:0], local_slot[II-1]};
       end
+    end
+
+    // Hold each level on operations that are idle or belong to an empty issue window
+    if (HOLD_IDLE) begin : g_hold
+      logic [II-1:0]     next_valid_slot;
+      logic [LEVELS-1:0] level_valid;
+
+      // Find the validity of the operation that is selected next, a cycle ahead, so that every gate takes its
+      // enable from a register. Its matrix issues now (age 0) or sits in valid_history.
+      for (genvar s = 0; s < II; s++) begin : g_slot
+        if (MODE[r][s] == MODE_IDLE) begin : g_idle
+          assign next_valid_slot[s] = 1'b0;
+        end else if (VALID_AGE[r][s] == 0) begin : g_issue
+          assign next_valid_slot[s] = local_slot[(s + II - 1) % II] & accept;
+        end else begin : g_history
+          assign next_valid_slot[s] = local_slot[(s + II - 1) % II] & valid_history[VALID_AGE[r][s]-1];
+        end
+      end
+
+      // Carry it down the levels alongside the pipeline
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          level_valid <= '0;
+        end else begin
+          level_valid <= {level_valid[LEVELS-2:0], |next_valid_slot};
+        end
+      end
+
+      // Gate each level with the validity of the operation that it loads
+      for (genvar j = 0; j < LEVELS; j++) begin : g_level
+        clock_gate u_level_gate (
+          .clk         (clk),
+          .enable      (level_valid[j]),
+          .test_enable (scan_en),
+          .gated_clk   (level_clk[j])
+        );
+      end
+    end else begin : g_free
+      // Leave every level on the array's gate
+      assign level_clk = '0;
     end
 
     // Pick operands by slot
@@ -172,12 +218,14 @@ module rotation_array
     end
 
     array_delay_line #(
-      .WIDTH (CODE_BITS),
-      .DEPTH (N + 1)
+      .WIDTH        (CODE_BITS),
+      .DEPTH        (N + 1),
+      .STAGE_CLOCKS (HOLD_IDLE)
     ) u_code_line (
-      .clk     (rotator_clk),
-      .data_in (issue_code),
-      .taps    (follow_code)
+      .clk       (rotator_clk),
+      .stage_clk ({level_clk[N:0], 1'b0}),
+      .data_in   (issue_code),
+      .taps      (follow_code)
     );
 
     // Leader decisions per micro-rotation
@@ -197,9 +245,11 @@ module rotation_array
     end
 
     rotator #(
-      .STAGES (N)
+      .STAGES (N),
+      .HOLD   (HOLD_IDLE)
     ) u_rotator (
       .clk              (rotator_clk),
+      .level_clk        (level_clk[N+1:0]),
       .select_x         (select_x),
       .select_y         (select_y),
       .select_negate_x  (negate_x),
@@ -217,21 +267,25 @@ module rotation_array
     logic [CHAIN_Y_DEPTH[r]:0][17:0] chain_y;
 
     array_delay_line #(
-      .WIDTH (18),
-      .DEPTH (CHAIN_X_DEPTH[r])
+      .WIDTH        (18),
+      .DEPTH        (CHAIN_X_DEPTH[r]),
+      .STAGE_CLOCKS (HOLD_IDLE)
     ) u_chain_x (
-      .clk     (rotator_clk),
-      .data_in (result_x),
-      .taps    (chain_x)
+      .clk       (rotator_clk),
+      .stage_clk (level_clk[N+1+CHAIN_X_DEPTH[r]:N+1]),
+      .data_in   (result_x),
+      .taps      (chain_x)
     );
 
     array_delay_line #(
-      .WIDTH (18),
-      .DEPTH (CHAIN_Y_DEPTH[r])
+      .WIDTH        (18),
+      .DEPTH        (CHAIN_Y_DEPTH[r]),
+      .STAGE_CLOCKS (HOLD_IDLE)
     ) u_chain_y (
-      .clk     (rotator_clk),
-      .data_in (result_y),
-      .taps    (chain_y)
+      .clk       (rotator_clk),
+      .stage_clk (level_clk[N+1+CHAIN_Y_DEPTH[r]:N+1]),
+      .data_in   (result_y),
+      .taps      (chain_y)
     );
 
     for (genvar k = 0; k < CHAIN_TAPS; k++) begin : g_chain_source
@@ -255,9 +309,10 @@ module rotation_array
       .WIDTH (N + 1),
       .DEPTH (DECISION_DEPTH[r])
     ) u_decision_line (
-      .clk     (rotator_clk),
-      .data_in (decision),
-      .taps    (decision_line)
+      .clk       (rotator_clk),
+      .stage_clk ('0),
+      .data_in   (decision),
+      .taps      (decision_line)
     );
 
     for (genvar k = 0; k < DECISION_TAPS; k++) begin : g_decision_tap
@@ -286,9 +341,10 @@ module rotation_array
       .WIDTH (18),
       .DEPTH (STORE_DEPTH[t])
     ) u_line (
-      .clk     (store_clk),
-      .data_in (source_value[SOURCE_CHAIN+(2*STORE_ROTATOR[t]+STORE_PORT[t])*CHAIN_TAPS]),
-      .taps    (store_line)
+      .clk       (store_clk),
+      .stage_clk ('0),
+      .data_in   (source_value[SOURCE_CHAIN+(2*STORE_ROTATOR[t]+STORE_PORT[t])*CHAIN_TAPS]),
+      .taps      (store_line)
     );
 
     for (genvar k = 0; k < STORE_TAPS; k++) begin : g_store_source

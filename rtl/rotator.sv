@@ -1,8 +1,10 @@
 // CORDIC rotator
 module rotator #(
-  parameter int STAGES = 9
+  parameter int STAGES = 9,
+  parameter bit HOLD = 1'b0
 ) (
   input  logic               clk,
+  input  logic [STAGES+1:0]  level_clk,
   input  logic signed [17:0] select_x,
   input  logic signed [17:0] select_y,
   input  logic               select_negate_x,
@@ -23,8 +25,13 @@ module rotator #(
   logic signed [17:0] stage_x [STAGES+1];
   logic signed [17:0] stage_y [STAGES+1];
 
+  // Clock each level on its own gate where levels hold: level 0 is the operand stage, level k+1 stage k
+  logic [STAGES+1:0] load_clk;
+
+  assign load_clk = HOLD ? level_clk : {(STAGES + 2){clk}};
+
   // Register operands and carry the mode along the pipeline
-  always_ff @(posedge clk) begin
+  always_ff @(posedge load_clk[0]) begin
     operand_x <= select_x;
     operand_y <= select_y;
   end
@@ -32,12 +39,14 @@ module rotator #(
   logic [STAGES+1:0][0:0] mode_line;
 
   array_delay_line #(
-    .WIDTH (1),
-    .DEPTH (STAGES + 1)
+    .WIDTH        (1),
+    .DEPTH        (STAGES + 1),
+    .STAGE_CLOCKS (HOLD)
   ) u_mode_line (
-    .clk     (clk),
-    .data_in (select_vectoring),
-    .taps    (mode_line)
+    .clk       (clk),
+    .stage_clk ({load_clk[STAGES:0], 1'b0}),
+    .data_in   (select_vectoring),
+    .taps      (mode_line)
   );
 
   for (genvar k = 0; k <= STAGES; k++) begin : g_mode
@@ -53,7 +62,7 @@ module rotator #(
   assign own_quadrant = select_negate_x ? (~select_x[17] & (|select_x)) : select_x[17];
   assign quadrant = select_vectoring ? own_quadrant : select_quadrant;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge load_clk[0]) begin
     quadrant_x    <= quadrant ^ select_negate_x;
     quadrant_y    <= quadrant ^ select_negate_y;
     quadrant_held <= quadrant;
@@ -82,7 +91,7 @@ module rotator #(
     return ((STAGES - stage) % 2) == 1;
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge load_clk[1]) begin
     stage_x[0] <= complement_stage(0) ? ~gain_x[32:15] : gain_x[32:15];
     stage_y[0] <= complement_stage(0) ? ~gain_y[32:15] : gain_y[32:15];
   end
@@ -124,7 +133,7 @@ module rotator #(
       .sum      (next_y)
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge load_clk[i+2]) begin
       stage_x[i+1] <= next_x;
       stage_y[i+1] <= next_y;
     end
