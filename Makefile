@@ -56,7 +56,7 @@ include tools/tools.mk
 
 .PHONY: all check sim array-test synth floorplan place cts route finish placed-def placed-netlist \
   signoff-bench bench-negative signoff-early floorplan-check layout-report equiv equiv-placed signoff signoff-frozen \
-  signoff-build proof picture kit-platform clean FORCE
+  signoff-build frozen-def-check eco-def-check proof picture kit-platform clean FORCE
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a new checkout, whose files all
@@ -79,7 +79,7 @@ sim: $(DESIGN_JSON)
 	$(SIMULATE)
 
 signoff-bench: $(DESIGN_JSON)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench $(SIGNOFF_BENCH_ARGS)
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -188,31 +188,49 @@ define signoff_and_checks
 	[ $$command_status -eq 0 ] && [ $$own_status -eq 0 ]
 endef
 
-# Sign-off of the 1.41 GHz block, its ECO for the kit update and the 1,500 MHz grade
-# The three builds run one after another, then the sign-off runs in two lanes side by side: the 1.41 GHz
-# block and then its ECO in one, the grade in the other, started a few minutes later so that their
-# largest steps do not meet. Three runs side by side took more than the machine's 47 GB: in run V2 the
-# kernel stopped the ECO's run, whose sign-off process held 12.2 GB. Each run writes
-# build/signoff/NAME.out and its status to build/signoff/NAME.status.
+# Routed DEFs of the signed-off layouts
+# Since the kit update the 1.41 GHz tape-out database is the ECO build, and the pre-update layout is only
+# its input, which must come out as run S6 signed it off. The ECO's DEF is run E3's.
+FROZEN_DEF_SHA256 := 1d318e1bfc1757cf980c0b3e67040c7229141b9951bbe463c2e57d8ae91ae987
+ECO_DEF_SHA256 := 8c8955166839f928991e1ae9a55464d9edf5f45fbad4e8d4ef7fdb209ec2cc91
+
+# Compare a routed DEF with the signed-off one
+def_check = @sum=$$(sha256sum $(1) | cut -d ' ' -f 1); \
+  if [ "$$sum" = "$(2)" ]; then echo "PASS $(1) equals run $(3)'s DEF ($$sum)"; \
+  else echo "FAIL $(1) is $$sum, not run $(3)'s $(2)"; exit 1; fi
+
+frozen-def-check: finish
+	$(call def_check,$(RESULTS)/6_final.def,$(FROZEN_DEF_SHA256),S6)
+
+eco-def-check: eco
+	$(call def_check,$(ECO_DIR)/$(ECO_NAME).def,$(ECO_DEF_SHA256),E3)
+
+# Sign-off of the ECO build and the 1,500 MHz grade
+# The pre-update 1.41 GHz layout is rebuilt and compared with run S6's DEF, then the ECO is run on it and
+# compared with run E3's, and the grade is built. The two whole sign-off runs then go side by side, each
+# on SIGNOFF_JOBS jobs, the grade's started a few minutes later so that their largest steps do not meet.
+# The pre-update layout's own whole run is make signoff-frozen. Each run writes build/signoff/NAME.out and
+# its status to build/signoff/NAME.status.
+SIGNOFF_JOBS ?= 3
 SIGNOFF_STAGGER ?= 300
 
 signoff:
-	$(MAKE) --no-print-directory GRADE=1410 synth finish
-	$(MAKE) --no-print-directory GRADE=1410 eco
+	$(MAKE) --no-print-directory GRADE=1410 synth frozen-def-check
+	$(MAKE) --no-print-directory GRADE=1410 eco-def-check
 	$(MAKE) --no-print-directory GRADE=1500 synth finish
 	@mkdir -p build/signoff; rm -f build/signoff/*.status; start=$$SECONDS; \
-	( $(MAKE) --no-print-directory GRADE=1410 signoff-build > build/signoff/frozen.out 2>&1; \
-	  echo $$? > build/signoff/frozen.status; \
-	  $(MAKE) --no-print-directory GRADE=1410 eco-signoff > build/signoff/eco.out 2>&1; \
+	( $(MAKE) --no-print-directory GRADE=1410 eco-signoff SIGNOFF_ARGS="-j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
+	    > build/signoff/eco.out 2>&1; \
 	  echo $$? > build/signoff/eco.status ) & \
 	( sleep $(SIGNOFF_STAGGER); \
-	  $(MAKE) --no-print-directory GRADE=1500 signoff-build > build/signoff/grade.out 2>&1; \
+	  $(MAKE) --no-print-directory GRADE=1500 signoff-build SIGNOFF_ARGS="-j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)" \
+	    > build/signoff/grade.out 2>&1; \
 	  echo $$? > build/signoff/grade.status ) & \
 	wait; \
-	for name in frozen eco grade; do echo "== $$name"; grep -E '^(SIGNOFF |sign-off command|own-)' build/signoff/$$name.out; done; \
+	for name in eco grade; do echo "== $$name"; grep -E '^(SIGNOFF |sign-off command|own-)' build/signoff/$$name.out; done; \
 	verdict() { [ "$$(cat build/signoff/$$1.status 2>/dev/null)" = 0 ] && echo PASS || echo FAIL; }; \
-	echo "1.41 GHz block: $$(verdict frozen), ECO: $$(verdict eco), 1,500 MHz grade: $$(verdict grade), in $$(( (SECONDS - start) / 60 )) minutes"; \
-	[ "$$(verdict frozen)$$(verdict eco)$$(verdict grade)" = PASSPASSPASS ]
+	echo "ECO build: $$(verdict eco), 1,500 MHz grade: $$(verdict grade), in $$(( (SECONDS - start) / 60 )) minutes"; \
+	[ "$$(verdict eco)$$(verdict grade)" = PASSPASS ]
 
 # Sign-off of the build that GRADE selects, with its own checks
 signoff-build signoff-frozen: synth finish
