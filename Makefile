@@ -246,6 +246,7 @@ proof:
 	rm -rf build/proof && mkdir -p build/proof
 	cd tests/proof && sby -f issue_lock.sby --prefix $(abspath build/proof)/issue_lock
 	cd tests/proof && sby -f recip_count.sby --prefix $(abspath build/proof)/recip_count
+	cd tests/proof && sby -f recip_links.sby -j 3 --prefix $(abspath build/proof)/recip_links
 
 # Bench with a zero subband count, which the count checks must stop
 bench-negative:

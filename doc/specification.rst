@@ -307,9 +307,10 @@ tone per cycle, and each record takes seven cycles in one pipelined multiplier b
 well within the ten cycles of a tone at full rate.
 
 The table is read with the subband's tone count, which must be 1 to 256 because the netlist gives
-any value outside that range. Run M2 proves this for the averages, the sequencer and the descriptor queue,
-each with the next unit's guarantee as its assumption, and its record lists the links that are not
-proved.
+any value outside that range. Runs M2 and M3 prove this link by link from the receiver to the averages
+(receiver, buffer and its segment descriptor, descriptor queue, sequencer, tone queue, metrics unit),
+each with the guarantee of the unit in front of it as its assumption. The connections between units at
+the top level were read, not proved (run M3).
 
 Note that ``floor(S * RECIP[n] / 2^24)`` is not always ``floor(S / n)``. For 229 of the 256 tone counts some
 sums give one more (for ``n = 17`` and ``S = 1048576`` the average is 61681). A testbench must use the

@@ -270,6 +270,16 @@ area without the SRAMs.
      -
      -
      - ``m2-recip-count-proof.rst``
+   * - M3
+     - proofs of the remaining count links (receiver, buffer, tone queue, metrics unit)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``m3-recip-links-proof.rst``
    * - G0
      - first layout of the 1,500 MHz grade at 667 ps on the updated kit; sign-off slack, clocks and
        electrical

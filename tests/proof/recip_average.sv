@@ -50,9 +50,8 @@ module recip_average (
     end
   end
 
-  // Take closing tones with a count of 1 to 256
-  // The sequencer proof shows this for every tag it writes. The tone queue and the metrics carry the
-  // tag on unchanged, which is not proved. The mutated task also lets a closing tone bring a count of 0.
+  // Take closing tones with a count of 1 to 256, as the metrics proof shows
+  // The mutated task also lets a closing tone bring a count of 0.
   always_comb begin
     if (tone_valid & tone_info.closes) begin
 `ifdef ZERO_COUNT

@@ -49,9 +49,8 @@ module recip_queue (
     end
   end
 
-  // Push segments of at least one tone
-  // The receiver counts 2*last+2-one tones from run 0, which is at least 1, but no proof follows the
-  // count through the buffer. The mutated task also lets a segment bring a tone count of 0.
+  // Push segments of at least one tone, as the buffer proof shows
+  // The mutated task also lets a segment bring a tone count of 0.
 `ifndef EMPTY_SEGMENT
   always_comb begin
     if (push) begin

@@ -63,6 +63,13 @@ module recip_sequencer (
     end
   end
 
+  // Check that a read is requested only while the tone queue has room
+  always_comb begin
+    if (started && read_request) begin
+      assert (room);
+    end
+  end
+
   // Check the count in every tag that enters the tone queue
   always_comb begin
     if (started && read_grant) begin
