@@ -28,7 +28,7 @@ SDC_FILE := constraints/paola_mca.sdc
 FLOW_CONFIG := flow/config.mk
 ROUTE_CONFIG := flow/route.mk
 ROUTE_SCRIPTS := $(addprefix flow/,cts_prepare.tcl cts_repair.tcl clock_trunk.tcl clock_balance.tcl \
-  grt_prepare.tcl grt_report.tcl stage_report.tcl final_report.tcl)
+  grt_prepare.tcl grt_report.tcl stage_report.tcl final_report.tcl scan_restitch.tcl)
 PLACE_SCRIPTS := $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl))
 ifeq ($(GRADE),1500)
 PLACE_SCRIPTS += $(wildcard flow/grade/*)
@@ -85,7 +85,7 @@ signoff-bench: $(DESIGN_JSON)
 synth: $(SYNTH_NETLIST)
 
 $(STAMP_DIR)/synth.sha256: $(KIT_STAMP) FORCE
-	$(call stamp,$@,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(KIT_STAMP))
+	$(call stamp,$@,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk $(KIT_STAMP))
 
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha256
 	$(call require,$(SYNTH_TOOL))

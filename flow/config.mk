@@ -62,6 +62,8 @@ export SLOT_PINS = $(LAYOUT_DIR)/grade/slot_pins.txt
 # The read holding register and its clock gate stay in one tap column, x 48 to 56 um (run C5)
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/grade/read_hold_region.tcl
 export READ_HOLD_REGION = 48 46 56 64
+# Time func with scan_en free in every step, as the tree and global route stages already did (run T1)
+export SCAN_ENABLE_FREE = 1
 endif
 
 # Clock tree, routing and finishing

@@ -62,6 +62,11 @@ foreach pin $::sram_clock_pins {
     [expr {$best_distance / $dbu}]]
 }
 
+# Order the scan chains by clock leaf, where the build asks for it
+if {[env_var_equals SCAN_RESTITCH 1]} {
+  source [file join [file dirname [info script]] scan_restitch.tcl]
+}
+
 # Read the constraints again against the built tree
 # Port budgets count from the mean clock arrival, which only the tree gives.
 set ::clock_tree_built 1
@@ -77,7 +82,12 @@ set_false_path -from [get_ports scan_en]
 # Free the scan enable tree for slew repair
 # It was fixed at placement while scan_en was a constant. Its trunk wires span up to a quarter of the
 # strip, and sign-off holds their pins to the library slew limit in every mode.
+# In the grade the leaves stay as built: freed, repair sized them up to x24 for their fanout alone, since
+# no timed path runs through them (run W3: 158 um2 against 62 um2 as built).
 foreach inst [$block getInsts] {
+  if {[env_var_equals SCAN_ENABLE_LEAVES_HELD 1] && [string match scan_en_leaf* [$inst getName]]} {
+    continue
+  }
   if {[string match scan_en_* [$inst getName]]} {
     $inst setDoNotTouch 0
     [[$inst findITerm Y] getNet] setDoNotTouch 0
@@ -86,10 +96,12 @@ foreach inst [$block getInsts] {
 
 # Hold the input ports' nets as placed
 # After placement each input port drives one buffer or inverter, as sign-off requires. In the grade, repair
-# at the tree moved the first flop of the cfg_rst_n synchronizer onto the port's net.
+# at the tree moved the first flop of the cfg_rst_n synchronizer onto the port's net. A scan input drives
+# its chain's first flop, whose hold only a buffer on that net can mend (run W3: -30 ps at FF).
 if {[env_var_equals KEEP_PORT_BUFFERS 1]} {
   foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {clk cfg_clk scan_en scan_mode}} {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {clk cfg_clk scan_en scan_mode}
+        && ![string match scan_in* [$bterm getName]]} {
       [$bterm getNet] setDoNotTouch 1
     }
   }
@@ -97,7 +109,11 @@ if {[env_var_equals KEEP_PORT_BUFFERS 1]} {
 
 # Repair setup and hold, then legalize
 estimate_parasitics -placement
-repair_timing_helper
+if {[info exists ::env(REPAIR_HOLD_ARGS)]} {
+  repair_timing_helper {*}$::env(REPAIR_HOLD_ARGS)
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -12,8 +12,18 @@ set_global_routing_layer_adjustment M4-M7 0.10
 # keeps that much in hand. Hold is padded wherever the estimate reads a miss: with the clock trunk the
 # estimate and sign-off read the worst hold within a few ps of each other, and a margin of -15 ps left
 # two scan chain inputs 4.7 ps short at FF (run C3).
-set ::env(HOLD_SLACK_MARGIN) 0
-set ::env(SETUP_SLACK_MARGIN) 20
+set ::env(HOLD_SLACK_MARGIN) [expr {[info exists ::env(GRT_HOLD_MARGIN)] ? $::env(GRT_HOLD_MARGIN) : 0}]
+set ::env(SETUP_SLACK_MARGIN) [expr {[info exists ::env(GRT_SETUP_MARGIN)] ? $::env(GRT_SETUP_MARGIN) : 20}]
+
+# Pad only the ends that miss the hold margin
+# By default hold repair also pads ends that meet it narrowly: in run G2 it added 2,700 of its 2,966
+# buffers after the worst hold slack had passed 4 ps.
+if {[info exists ::env(REPAIR_HOLD_ARGS)] && [info procs flow_repair_timing_helper] eq ""} {
+  rename repair_timing_helper flow_repair_timing_helper
+  proc repair_timing_helper {args} {
+    flow_repair_timing_helper {*}$args {*}$::env(REPAIR_HOLD_ARGS)
+  }
+}
 
 # Even out the taps again on a first global route
 # Routing moves the taps apart by up to 27 ps against the placement estimate (run C3), most of it between

@@ -14,3 +14,18 @@ export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/grt_report.tcl
 
 # Finishing
 export POST_FINAL_REPORT_TCL = $(LAYOUT_DIR)/final_report.tcl
+
+# Margins of the 1,500 MHz grade
+# The flow's final setup read 7.7 ps under sign-off's in run G2 and its global-route estimate 9 ps under,
+# so setup repair at global route keeps nothing more in hand. Hold is padded to 5 ps, the grade's aim, and
+# only at ends that miss it (REPAIR_HOLD_ARGS, in the tools' make include).
+ifeq ($(PAOLA_GRADE),1500)
+export HOLD_SLACK_MARGIN = 5
+export GRT_SETUP_MARGIN = 0
+export GRT_HOLD_MARGIN = 5
+
+# Order each scan chain by clock leaf once the tree is built, so that few shift paths cross leaves and
+# need hold buffers (flow/scan_restitch.tcl)
+export SCAN_RESTITCH = 1
+export SCAN_ENABLE_LEAVES_HELD = 1
+endif

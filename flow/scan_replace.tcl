@@ -107,3 +107,13 @@ puts "Clock gates given scan_en: $opened"
 # Read the constraints again
 # Each scan flop is a new instance, so exceptions that named pins of the old flop went with it.
 read_sdc $::env(RESULTS_DIR)/1_synth.sdc
+
+# Time the grade with scan_en free
+# With scan_en held low by case analysis, the router's timer read full-adder paths up to 36.6 ps slower
+# than sign-off's timer on the same parasitics, and repair spent area on them (run T1). Sign-off times
+# func the same with scan_en free, and neither times scan_en itself.
+if {[env_var_equals SCAN_ENABLE_FREE 1]} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
+
