@@ -70,7 +70,11 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Synthesize
 puts "synth: synthesizing"
 file delete -force $out_dir/stages $out_dir/hints
-synthesize -stages $out_dir/stages
+set options {}
+if {[info exists ::env(SYNTH_OPTIONS)]} {
+  set options $::env(SYNTH_OPTIONS)
+}
+synthesize {*}$options -stages $out_dir/stages
 
 # Write the netlist and the equivalence hints
 write_netlist $out_dir/$top.v

@@ -13,8 +13,14 @@ SYNTHESIZE = $(SYNTH_GRADE_ENV) gatesyn tools/synth.tcl $(TOP) $(SYNTH_DIR) $(SD
 # The updated kit's Liberty has no banned cell, so no step can map one. The list bars only what the
 # back end can't take, and every step that sizes cells applies it.
 ifeq ($(GRADE),1500)
+# High effort takes a few minutes more, for 397 um2 less at synthesis and 329 um2 less after layout (run W3)
+SYNTH_OPTIONS ?= -effort high
 GRADE_DONT_USE := SDF* ICG* DFFHQx4* DFFLQ* DFFLQN* DFFASRHQN* DHL* DLL*
-SYNTH_GRADE_ENV = SYNTH_DONT_USE="$(GRADE_DONT_USE)" SYNTH_CLOCK_GATE=ICGx2_ASAP7_75t_R
+SYNTH_GRADE_ENV = SYNTH_DONT_USE="$(GRADE_DONT_USE)" SYNTH_CLOCK_GATE=ICGx2_ASAP7_75t_R SYNTH_OPTIONS="$(SYNTH_OPTIONS)"
+# Hold repair in the layout pads only the ends that miss the margin
+export REPAIR_HOLD_ARGS := -hold_missed_only
+# The final report reads wires extracted by the open extractor, as the ECO does
+export FINAL_EXTRACT = openroad -no_init -no_splash -threads $(THREADS) -exit $(abspath eco/extract.tcl)
 endif
 
 # Simulation of the testbench
