@@ -1,4 +1,4 @@
-P0: the grade's power baseline
+W0: the grade's power baseline
 ==============================
 
 Run G2 spent 159.4 mW at TT on the workload (``test=workload,seed=1``) in its sign-off power table,
