@@ -32,6 +32,51 @@ if {[env_var_equals REPAIR_SCAN_MODE_NETS 1]} {
   }
 }
 
+# Give every input port a buffer of its own
+# Sign-off wants a buffer or pad between each switching port and its logic. In the grade, the timed global
+# placement split the cfg_rst_n net and left the first synchronizer flop on the port (run W6).
+if {[env_var_equals KEEP_PORT_BUFFERS 1]} {
+  set block [ord::get_db_block]
+  set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || $name in {clk cfg_clk scan_en scan_mode} || [string match scan_in* $name]} {
+      continue
+    }
+    set net [$bterm getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set first_master [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB|INV)} [$first_master getName]]} {
+      continue
+    }
+    regsub -all {[^A-Za-z0-9]+} $name _ stem
+    set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_$stem"]
+    set buffered [odb::dbNet_create $block "port_buffer_${stem}_net"]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "Port $name: buffer added before [llength $loads] loads"
+  }
+  detailed_placement
+}
+
 # Repair setup at the slow corner and legalize again
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
