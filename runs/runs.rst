@@ -322,6 +322,38 @@ area without the SRAMs.
      - pass
      - 17,461
      - ``g2-grade-signoff.rst``
+   * - W0
+     - split of run G2's standard-cell power and area by kind and unit
+     - 125,128
+     -
+     -
+     -
+     -
+     -
+     - 17,461
+     - ``w0-grade-power-baseline.rst``
+   * - T1
+     - the grade's flow timer and extraction against sign-off's on G2's layout; scan_en free and the open
+       extractor in the grade's flow
+     -
+     - +21.0 (sign-off, W1)
+     - 0
+     - +0.71 (sign-off, W1)
+     -
+     -
+     - 17,233
+     - ``t1-flow-timer.rst``
+   * - W1 to W8
+     - the grade's power and area recovery: idle hold, leaf-ordered scan chains, high-effort synthesis,
+       gates without trees; 71.32 mW (W6), 16,858 um2 (W8, goal 16,600 missed)
+     - 115,769 without fill and taps (W8)
+     - +18.8 (W8, flow)
+     - 0
+     - +4.3 (W8, flow)
+     -
+     -
+     - 16,858
+     - ``w1-grade-recovery.rst``
    * - V2
      - clean checkout of ab20bfd, ``make signoff`` with ``--release``, three runs side by side: 1.41 GHz block and grade SIGNOFF PASS (release, 109 and 103 min); the ECO's run stopped for memory
      -
