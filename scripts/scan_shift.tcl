@@ -45,17 +45,22 @@ source $project/scripts/cell_models.tcl
 file delete -force $work_dir
 file mkdir $work_dir
 
-# Model the x2 clock gate from the x1 cell's model
-# The clock tree sizes the gates up, and the two drives have the same function and pins.
+# Model the larger clock gates from the x1 cell's model
+# The clock tree sizes the gates up to x2, and in the grade to x5, and every drive has the same function
+# and pins.
 set channel [open $project/sim/ICGx1_ASAP7_75t_R.sv]
-set gate_model [regsub -all {ICGx1_} [read $channel] ICGx2_]
+set x1_model [read $channel]
 close $channel
-set channel [open $work_dir/ICGx2_ASAP7_75t_R.sv w]
-puts -nonewline $channel $gate_model
-close $channel
+set gate_models [list $project/sim/ICGx1_ASAP7_75t_R.sv]
+foreach drive {2 3 4 5} {
+  set channel [open $work_dir/ICGx${drive}_ASAP7_75t_R.sv w]
+  puts -nonewline $channel [regsub -all {ICGx1_} $x1_model ICGx${drive}_]
+  close $channel
+  lappend gate_models $work_dir/ICGx${drive}_ASAP7_75t_R.sv
+}
 
 if {[catch {write_cell_models $work_dir/cells [concat $kit_logic_models \
-    [list $project/tests/own/flop_models.sv $project/sim/ICGx1_ASAP7_75t_R.sv $work_dir/ICGx2_ASAP7_75t_R.sv]] 0} models]} {
+    [list $project/tests/own/flop_models.sv] $gate_models] 0} models]} {
   fail $models
 }
 
