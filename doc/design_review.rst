@@ -297,7 +297,7 @@ pattern, and on five altered copies of the change.
        clock in shift. The validity flops are plain flops with a synchronous reset, which the scan
        replacement turns into scan flops like every flop but the reset synchronizers'. The array
        testbench holds ``scan_en`` low, so shift is checked only on the netlist.
-     - Planned: scan shift check on the grade's netlist built with the change.
+     - Scan shift check on the grade's routed netlists of runs W4 and W8 (16 chains shift).
    * - R5
      - A gate enable reached through logic from a far register could miss the gate's setup at 667 ps or
        glitch.
@@ -307,7 +307,8 @@ pattern, and on five altered copies of the change.
        ten terms. ``accept`` reaches only rotators 0 to 6, which already read the buffer's output
        register, and each bit of ``valid_history`` reaches at most seven neighbouring rotators, a shorter
        span than the existing path from ``busy`` to the 104 store gates.
-     - Planned: setup and clock-gating checks of the grade's placement with the change.
+     - Flow timing of runs W2 to W8 (setup +18.8 ps at SS on W8) and sign-off's slack check, which
+       includes clock gating, on run W8's layout.
    * - R6
      - A reset with 31 matrices in flight, then a matrix in the first issue slot after release. The
        validity lines must clear, and no operation of the new matrix may read what an operation of a
@@ -333,8 +334,8 @@ pattern, and on five altered copies of the change.
      - none
      - None needed: no register is added on the data path, and the schedule package differs only by the
        new table.
-     - Array testbench, which checks every result at ``ARRAY_LATENCY``. Planned: latency check on the
-       grade built with the change.
+     - Array testbench, which checks every result at ``ARRAY_LATENCY``; latency check on the grade's
+       RTL with the change (357 cycles).
    * - R9
      - A level that no valid operation has loaded since power-up stays X in four states, and the decision
        line and the next stage's adders read it in every cycle.
@@ -354,7 +355,9 @@ pattern, and on five altered copies of the change.
        lines back on the array gate, which is safe because each of their stages is read only by the
        operation at the same level. Weigh hold buffer and cell area against run W0 before the change is
        adopted.
-     - Planned: the grade's placement with the change, its hold buffers and cell area against run W0.
+     - Runs W2 to W8: hold buffers fell from 5,618 (G2) to 1,031 (W2) with the scan chains ordered by
+       clock leaf; the change's gates and validity flops cost about 170 um2, and the grade misses its
+       area goal (16,858 against 16,600 um2 in W8).
    * - R11
      - The issue lock proof reads its own file list, which lacks the grade package, so both tasks stop
        at elaboration with ``unknown package 'paola_grade_pkg'`` at line 3 of ``rtl/rotation_array.sv``

@@ -258,8 +258,9 @@ the clock pin.
      - 13.8
      - 142.5 to 162.9
 
-The 1,500 MHz grade's arrivals, from its own clock check on the routed layout of run G2 with the
-flow's parasitics, and its models' insertion from ``make grade-handoff``:
+The 1,500 MHz grade's arrivals, from its own clock check on the routed layout of run W8 (release 1.2's
+recovered grade) with the flow's parasitics, and its models' insertion from ``make grade-handoff`` on the
+same layout:
 
 .. list-table:: Insertion delay of the 1,500 MHz grade, ps
    :header-rows: 1
@@ -272,43 +273,44 @@ flow's parasitics, and its models' insertion from ``make grade-handoff``:
      - Timing model, min to max
    * - ``clk``
      - SS
-     - 326.8 (297.4 to 345.2)
-     - 47.8
-     - 16.1
-     - 267.2 to 332.1
+     - 347.3 (318.5 to 359.5)
+     - 41.0
+     - 9.4
+     - 286.8 to 348.8
    * - ``clk``
      - TT
-     - 259.4 (237.0 to 273.2)
-     - 36.2
-     - 14.0
-     - 217.6 to 264.1
+     - 273.6 (252.4 to 283.8)
+     - 31.5
+     - 7.1
+     - 231.6 to 277.9
    * - ``clk``
      - FF
-     - 223.7 (205.1 to 235.6)
-     - 30.5
-     - 12.7
-     - 191.3 to 229.8
+     - 234.1 (217.5 to 245.9)
+     - 28.4
+     - 6.1
+     - 202.7 to 240.8
    * - ``cfg_clk``
      - SS
-     - 202.8 (188.5 to 208.0)
-     - 19.5
-     - 6.5
-     - 177.1 to 202.4
+     - 195.4 (185.1 to 198.3)
+     - 13.2
+     - 3.2
+     - 174.6 to 194.2
    * - ``cfg_clk``
      - TT
-     - 161.6 (152.3 to 165.4)
-     - 13.1
-     - 4.6
-     - 144.5 to 162.0
+     - 157.1 (147.0 to 159.9)
+     - 13.0
+     - 3.5
+     - 139.7 to 157.6
    * - ``cfg_clk``
      - FF
-     - 139.4 (132.7 to 142.8)
-     - 10.1
-     - 3.7
-     - 127.0 to 140.8
+     - 136.9 (125.9 to 140.0)
+     - 14.0
+     - 3.9
+     - 120.6 to 138.7
 
-Against run E2's figures above, the grade's mean arrival at SS is 22.3 ps earlier on ``clk`` and 43.9 ps
-earlier on ``cfg_clk`` (own checks), so balance to the views of the grade that you build.
+The recovered grade's mean arrival at SS is 20.5 ps later on ``clk`` and 7.4 ps earlier on ``cfg_clk``
+than release 1.1's (run G2), and 1.8 ps and 51.3 ps earlier than run E2's figures above, so balance to
+the views of the grade that you build.
 
 Balance your tree to the model's latency, not to the clock pin. The registers on port paths lie within
 30 ps of the mean arrival at every corner (the sign-off limit), so the port budgets below hold for every
@@ -669,10 +671,12 @@ turned.
      - +1.63, ``scan_in[15]`` hold
      - pass
 
-On the 1,500 MHz grade's views (``make grade-handoff-compare``, on run G2's layout) the same 120
-checks lie within 2.32 ps: the widest are -2.32 ps at ``cfg_*`` input setup at SS and +1.18 and +1.33
-ps at ``cfg_*`` input hold at TT and FF, in both modes. The grade's hold margin at FF, +9.3 ps (run
-G2), is larger than the tolerance too.
+On the recovered grade's views (``make grade-handoff-compare``, on run W8's layout) 114 of the same 120
+checks lie within 3 ps, and the comparison fails on the other six: at ``cfg_*`` input setup the models
+read 3.51 ps (SS), 3.63 ps (TT) and 3.66 ps (FF) less slack than the netlist, in both modes, against
+slacks of 4.8 to 5.2 ns. The models are pessimistic there, and the miss is listed as open. The widest
+of the others is +2.07 ps at ``cfg_*`` input hold at TT. On release 1.1's grade (run G2) all 120 lay
+within 2.32 ps.
 
 Some checks are not compared, and the target lists each of them with its reason:
 

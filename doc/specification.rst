@@ -740,9 +740,63 @@ clock structure and the cells, in this order:
        it
      - C5
 
-No RTL change was made for speed, so there was no change to review, and the schedule, latency and
-model are the 1.41 GHz design's: ``ROTATORS`` 21, ``II`` 10, array latency 348 cycles and 357 cycles from
-buffer read to result write. The bench runs the grade's RTL (with the x2 wrapper) at 667 ps.
+No RTL change was made for speed, and the schedule, latency and model are the 1.41 GHz design's:
+``ROTATORS`` 21, ``II`` 10, array latency 348 cycles and 357 cycles from buffer read to result write. The
+bench runs the grade's RTL (with the x2 wrapper) at 667 ps.
+
+Power and area recovery
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 gives the grade two goals for its standard cells on the sign-off workload: power at most
+72.0 mW and area at most 16,600 um2, against 84.35 mW and 17,461 um2 in run G2. The SRAMs are not
+counted, since their Liberty charges the same energy on every clock edge and the specification counts
+each at 1.5 mW. The split of G2's figures (run W0) showed clocking as the largest share (38.5 mW for the
+tree, the gates and the register clock pins), the rotator datapath as the largest unit (59.1 mW and
+9,724 um2), and 5,618 hold buffers, 3,392 of them on scan shift paths between clock leaves. Each change
+below is aimed at a line of that split, and the grade's layout was judged after each (runs W1 to W8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+     - Run
+   * - The flow times ``func`` with ``scan_en`` free and reads its final wires from OpenRCX with the
+       kit's rules
+     - with ``scan_en`` constant the router's timer read single ends up to 36.6 ps slower than sign-off's,
+       and its own extraction 9% more wire capacitance, so repair over-sized the grade
+     - T1, W1
+   * - Hold repair pads only the ends that miss its margin (5 ps at the tree, 12 ps at global route)
+     - by default it also padded ends that met the margin narrowly
+     - W1, W8
+   * - Each rotator level has its own clock gate, enabled by the validity of the operation at that level
+       (``HOLD_IDLE``, 1 in the grade's package and 0 in the 1.41 GHz one)
+     - the rotator stages were clocked in 86% of cycles, also in idle slots and empty issue windows; now
+       in 70.9%. The change was reviewed before it was built (design review)
+     - W2 to W4
+   * - After the tree, each scan chain is ordered by clock leaf between its two port flops
+     - a shift path between two leaves needs hold buffers where the capturing leaf is late; the paths
+       between leaves fell from 11,060 to 2,591, and the hold buffers on shift paths to 131
+     - W2, W4
+   * - Synthesis at high effort
+     - 397 um2 less at synthesis, 329 um2 less after layout
+     - W3
+   * - The scan enable leaf buffers stay as built, and the scan input nets stay open to hold repair
+     - repair sized the leaves up for their fanout alone (158 against 62 um2); the first flop of a chain
+       could not be padded behind its port
+     - W5
+   * - A clock gate of 20 to 64 registers is sized to ``ICGx5`` and drives them without a tree
+     - the buffer that the tree builder put behind each such gate took 2.6 mW of internal power
+     - W6
+   * - Each input port gets a buffer of its own after placement
+     - timed global placement had left the ``cfg_rst_n`` synchronizer's first flop on its port
+     - W7
+
+The grade's standard cells spend 71.32 mW on run W6's layout, within the goal. Their area stays above
+the goal: 16,858 um2 on the layout that ships (run W8). Full scan adds 1,662 um2 to the 14,214 um2 of
+synthesized cells, the idle hold's 262 gates and 262 validity flops about 170 um2, and layout repair,
+hold and clock buffers about 1,000 um2. The miss is listed with its cause in the pending list, and the
+settings that were tried without gain are in the record of runs W1 to W8.
 
 Budgets at 667 ps
 ~~~~~~~~~~~~~~~~~
