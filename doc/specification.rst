@@ -692,7 +692,7 @@ grade's settings apply only under ``GRADE=1500``.
    :width: 600
    :alt: Routed layout of the 1,500 MHz grade
 
-   The grade's routed layout, as run G2 signed it off (drawn by ``make grade-picture``).
+   The recovered grade's routed layout of run W8, which run V4 rebuilds (drawn by ``make grade-picture``).
 
 What changed for the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
