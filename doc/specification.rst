@@ -792,10 +792,11 @@ below is aimed at a line of that split, and the grade's layout was judged after 
      - timed global placement had left the ``cfg_rst_n`` synchronizer's first flop on its port
      - W7
 
-The grade's standard cells spend 71.32 mW on run W6's layout, within the goal. Their area stays above
-the goal: 16,858 um2 on the layout that ships (run W8). Full scan adds 1,662 um2 to the 14,214 um2 of
+The grade's standard cells spent 71.32 mW on run W6's layout, within the goal, but 72.43 mW on the layout
+that ships (run W8, built on the flow's 8 threads with a larger hold margin at global route), 0.43 mW
+over it. Their area stays above the goal: 16,858 um2 on W8. Full scan adds 1,662 um2 to the 14,214 um2 of
 synthesized cells, the idle hold's 262 gates and 262 validity flops about 170 um2, and layout repair,
-hold and clock buffers about 1,000 um2. The miss is listed with its cause in the pending list, and the
+hold and clock buffers about 1,000 um2. Both misses are listed with their causes in the pending list, and the
 settings that were tried without gain are in the record of runs W1 to W8.
 
 Budgets at 667 ps

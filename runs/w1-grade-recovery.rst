@@ -87,7 +87,7 @@ global route together.
    * - W8
      - hold margin of 12 ps at global route; 8 threads, the layout that ships
      - 16,858
-     - W8P
+     - 72.43
      - +18.8
      - +4.3
      - +4.3BUF
@@ -132,7 +132,14 @@ Each input port now gets a buffer after placement where it has none.
 
 On the first 8-thread build (W7), ten registers of the input link (``u_rx.skid`` and ``u_rx.head``) missed
 hold at FF by up to 4.7 ps after extraction, having met the 5 ps margin on global routes. W8 raises the
-margin at global route to 12 ps.
+margin at global route to 12 ps, and holds +4.3 ps at FF.
+
+W8 spends 72.43 mW, 0.43 mW over the goal, against W6's 71.32 mW. By ``scripts/power_breakdown.py`` on
+both, W8 has 0.42 mW more in logic that the router rebuilt, 0.31 mW more in the clock tree and 0.21 mW
+more in register data, from another draw of its placement on 8 threads, 0.08 mW more in its 2,040 hold
+buffers (1,314 in W6), and 0.23 mW less in its gates, since gates of fewer than 20 registers are no
+longer sized up. Its area is 16,858 um2 against W6's 16,708 um2 (hold buffers +41 um2, rebuilt logic
++142 um2, gates -13 um2).
 
 Tried and not kept
 ------------------
