@@ -72,8 +72,14 @@ proc read_layout {path} {
     if {$section eq ""} {
       continue
     }
+    # Compare each supply net's name and wiring, not the cells on it, which a placed DEF lists too
     if {$section eq "SPECIALNETS"} {
-      dict lappend layout grid [string trim $line]
+      set text [string trim $line]
+      if {[regexp {^-\s+(\S+)} $text -> net]} {
+        dict lappend layout grid "- $net"
+      } elseif {![string match "(*" $text]} {
+        dict lappend layout grid $text
+      }
       continue
     }
     append statement " " [string trim $line]
