@@ -462,34 +462,44 @@ top of it, the 1.5 mW that the specification adds for each SRAM. If your chip bu
 SRAMs from their Liberty, add 159.2 mA for the block. If it counts them from an estimate of its own, add
 120.6 mA. Otherwise use the whole 260.4 mA.
 
-The 1,500 MHz grade has the same straps. Its figures, from the sign-off command's report of run G2 at
-667 ps, split with ``scripts/power_split.py``:
+The 1,500 MHz grade has the same straps. Its figures, from the sign-off command's report of run V4 on
+the recovered grade (the layout of run W8) at 667 ps:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 1,500 MHz grade, run G2
+     - 1,500 MHz grade, run V4
+     - Release 1.1's grade, run G2
    * - Power at TT, bench workload at 667 ps
+     - 174.5 mW
      - 186.4 mW
    * - Of which standard cells
+     - 72.4 mW
      - 84.3 mW
    * - Of which SRAMs, from their Liberty
      - 75.1 mW (4.2 mW each)
+     - 75.1 mW
    * - Of which SRAMs, added by the specification
      - 27.0 mW (1.5 mW each)
+     - 27.0 mW
    * - Current at 0.7 V, whole block
+     - 249.3 mA
      - 266.3 mA
    * - Current without the SRAMs' Liberty power
+     - 142.0 mA
      - 159.1 mA
    * - Current without any SRAM power
+     - 103.5 mA
      - 120.5 mA
    * - Static drop inside the block, VDD and VSS
-     - 1.02% (7.15 mV) and 0.98% (6.86 mV)
+     - 0.91% (6.38 mV) and 0.96% (6.75 mV)
+     - 1.02% and 0.98%
 
-The same rule applies as for the 1.41 GHz block: add 159.1 mA where your budget counts the SRAMs from
-their Liberty, 120.5 mA where it counts them from an estimate of its own, and otherwise 266.3 mA. The
-SRAMs' Liberty power is 6% above the 1.41 GHz block's (75.1 against 70.8 mW), as is the clock.
+The same rule applies as for the 1.41 GHz block: add 142.0 mA where your budget counts the SRAMs from
+their Liberty, 103.5 mA where it counts them from an estimate of its own, and otherwise 249.3 mA. The
+recovery did not gate any SRAM's clock, so the SRAM figures are those of release 1.1. A real macro would
+draw less than its Liberty's flat energy per edge when ``ce_in`` is low, which these figures do not show.
 
 Routing over the block
 ----------------------
