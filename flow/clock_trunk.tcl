@@ -173,43 +173,6 @@ foreach inst [$block getInsts] {
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-
-# Let a larger gate drive its registers itself where they are few
-# The tree builder put a buffer behind most gates of 20 registers or more, and in the grade those
-# buffers took 2.6 mW of internal power (run W5). A gate of up to CLOCK_GATE_DIRECT's count of registers
-# is sized up instead and drives them without a tree, to the smallest size listed for its count.
-if {[info exists ::env(CLOCK_GATE_DIRECT)]} {
-  set direct_sizes [lsort -integer -index 0 -stride 2 $::env(CLOCK_GATE_DIRECT)]
-  set direct_limit [lindex $direct_sizes end-1]
-  set built {}
-  set direct 0
-  foreach net_name $gated_nets {
-    set net [$block findNet $net_name]
-    set sinks 0
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr sinks
-      } else {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$sinks >= 20 && $sinks <= $direct_limit && $driver ne "NULL"} {
-      foreach {limit master} $direct_sizes {
-        if {$sinks <= $limit} {
-          $driver swapMaster [$db findMaster $master]
-          break
-        }
-      }
-      incr direct
-    } else {
-      lappend built $net_name
-    }
-  }
-  set gated_nets $built
-  puts "Clock gates that drive their registers themselves: $direct"
-  detailed_placement
-}
 puts "Building the trees behind [llength $gated_nets] clock gates"
 clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated_nets
 

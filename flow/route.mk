@@ -30,5 +30,4 @@ export GRT_HOLD_MARGIN = 12
 # need hold buffers (flow/scan_restitch.tcl)
 export SCAN_RESTITCH = 1
 export SCAN_ENABLE_LEAVES_HELD = 1
-export CLOCK_GATE_DIRECT = 64 ICGx5_ASAP7_75t_SL
 endif
