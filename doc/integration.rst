@@ -258,7 +258,7 @@ the clock pin.
      - 13.8
      - 142.5 to 162.9
 
-The 1,500 MHz grade's arrivals, from its own clock check on the routed layout of run W8 (release 1.2's
+The 1,500 MHz grade's arrivals, from its own clock check on the routed layout of run W9 (release 1.2's
 recovered grade) with the flow's parasitics, and its models' insertion from ``make grade-handoff`` on the
 same layout:
 
@@ -273,43 +273,43 @@ same layout:
      - Timing model, min to max
    * - ``clk``
      - SS
-     - 347.3 (318.5 to 359.5)
-     - 41.0
-     - 9.4
-     - 286.8 to 348.8
+     - 325.4 (312.7 to 338.3)
+     - 25.6
+     - 9.8
+     - 282.8 to 327.5
    * - ``clk``
      - TT
-     - 273.6 (252.4 to 283.8)
-     - 31.5
-     - 7.1
-     - 231.6 to 277.9
+     - 259.8 (249.1 to 271.2)
+     - 22.1
+     - 7.4
+     - 229.5 to 262.9
    * - ``clk``
      - FF
-     - 234.1 (217.5 to 245.9)
-     - 28.4
-     - 6.1
-     - 202.7 to 240.8
+     - 225.3 (213.8 to 236.4)
+     - 22.6
+     - 8.5
+     - 199.9 to 231.6
    * - ``cfg_clk``
      - SS
-     - 195.4 (185.1 to 198.3)
-     - 13.2
-     - 3.2
-     - 174.6 to 194.2
+     - 214.3 (207.5 to 215.9)
+     - 8.5
+     - 1.5
+     - 189.8 to 204.6
    * - ``cfg_clk``
      - TT
-     - 157.1 (147.0 to 159.9)
-     - 13.0
-     - 3.5
-     - 139.7 to 157.6
+     - 171.7 (163.5 to 173.0)
+     - 9.5
+     - 4.0
+     - 151.5 to 165.8
    * - ``cfg_clk``
      - FF
-     - 136.9 (125.9 to 140.0)
-     - 14.0
-     - 3.9
-     - 120.6 to 138.7
+     - 148.8 (138.7 to 150.6)
+     - 12.0
+     - 5.8
+     - 130.1 to 145.7
 
-The recovered grade's mean arrival at SS is 20.5 ps later on ``clk`` and 7.4 ps earlier on ``cfg_clk``
-than release 1.1's (run G2), and 1.8 ps and 51.3 ps earlier than run E2's figures above, so balance to
+The recovered grade's mean arrival at SS is 1.4 ps earlier on ``clk`` and 11.5 ps later on ``cfg_clk``
+than release 1.1's (run G2), and 23.7 ps and 32.4 ps earlier than run E2's figures above, so balance to
 the views of the grade that you build.
 
 Balance your tree to the model's latency, not to the clock pin. The registers on port paths lie within
@@ -462,20 +462,20 @@ top of it, the 1.5 mW that the specification adds for each SRAM. If your chip bu
 SRAMs from their Liberty, add 159.2 mA for the block. If it counts them from an estimate of its own, add
 120.6 mA. Otherwise use the whole 260.4 mA.
 
-The 1,500 MHz grade has the same straps. Its figures, from the sign-off command's report of run V4 on
-the recovered grade (the layout of run W8) at 667 ps:
+The 1,500 MHz grade has the same straps. Its figures, from the sign-off command's power check on the
+recovered grade's layout (run W9) at 667 ps, with the drop of run V4 on the layout before it (W8):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 1,500 MHz grade, run V4
+     - 1,500 MHz grade, run W9
      - Release 1.1's grade, run G2
    * - Power at TT, bench workload at 667 ps
-     - 174.5 mW
+     - 176.4 mW
      - 186.4 mW
    * - Of which standard cells
-     - 72.4 mW
+     - 74.4 mW
      - 84.3 mW
    * - Of which SRAMs, from their Liberty
      - 75.1 mW (4.2 mW each)
@@ -484,20 +484,20 @@ the recovered grade (the layout of run W8) at 667 ps:
      - 27.0 mW (1.5 mW each)
      - 27.0 mW
    * - Current at 0.7 V, whole block
-     - 249.3 mA
+     - 252.0 mA
      - 266.3 mA
    * - Current without the SRAMs' Liberty power
-     - 142.0 mA
+     - 144.8 mA
      - 159.1 mA
    * - Current without any SRAM power
-     - 103.5 mA
+     - 106.2 mA
      - 120.5 mA
    * - Static drop inside the block, VDD and VSS
-     - 0.91% (6.38 mV) and 0.96% (6.75 mV)
+     - 0.91% (6.38 mV) and 0.96% (6.75 mV) on W8 (V4), not run on W9
      - 1.02% and 0.98%
 
-The same rule applies as for the 1.41 GHz block: add 142.0 mA where your budget counts the SRAMs from
-their Liberty, 103.5 mA where it counts them from an estimate of its own, and otherwise 249.3 mA. The
+The same rule applies as for the 1.41 GHz block: add 144.8 mA where your budget counts the SRAMs from
+their Liberty, 106.2 mA where it counts them from an estimate of its own, and otherwise 252.0 mA. The
 recovery did not gate any SRAM's clock, so the SRAM figures are those of release 1.1. A real macro would
 draw less than its Liberty's flat energy per edge when ``ce_in`` is low, which these figures do not show.
 
@@ -681,12 +681,11 @@ turned.
      - +1.63, ``scan_in[15]`` hold
      - pass
 
-On the recovered grade's views (``make grade-handoff-compare``, on run W8's layout) 114 of the same 120
-checks lie within 3 ps, and the comparison fails on the other six: at ``cfg_*`` input setup the models
-read 3.51 ps (SS), 3.63 ps (TT) and 3.66 ps (FF) less slack than the netlist, in both modes, against
-slacks of 4.8 to 5.2 ns. The models are pessimistic there, and the miss is listed as open. The widest
-of the others is +2.07 ps at ``cfg_*`` input hold at TT. On release 1.1's grade (run G2) all 120 lay
-within 2.32 ps.
+On the recovered grade's views (``make grade-handoff-compare``, on run W9's layout) 112 of the same 120
+checks lie within 3 ps, and the comparison fails on the other eight, all at the ``cfg_*`` inputs: at
+input setup the models read 3.21 ps (SS), 3.29 ps (TT) and 3.31 ps (FF) less slack than the netlist, in
+both modes, against slacks of 4.9 to 5.2 ns, and at input hold at TT 3.58 ps more, against 116.2 ps. The
+miss is listed as open. On release 1.1's grade (run G2) all 120 lay within 2.32 ps.
 
 Some checks are not compared, and the target lists each of them with its reason:
 

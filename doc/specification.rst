@@ -785,19 +785,17 @@ below is aimed at a line of that split, and the grade's layout was judged after 
      - repair sized the leaves up for their fanout alone (158 against 62 um2); the first flop of a chain
        could not be padded behind its port
      - W5
-   * - A clock gate of 20 to 64 registers is sized to ``ICGx5`` and drives them without a tree
-     - the buffer that the tree builder put behind each such gate took 2.6 mW of internal power
-     - W6
    * - Each input port gets a buffer of its own after placement
      - timed global placement had left the ``cfg_rst_n`` synchronizer's first flop on its port
      - W7
 
-The grade's standard cells spent 71.32 mW on run W6's layout, within the goal, but 72.43 mW on the layout
-that ships (run W8, built on the flow's 8 threads with a larger hold margin at global route), 0.43 mW
-over it. Their area stays above the goal: 16,858 um2 on W8. Full scan adds 1,662 um2 to the 14,214 um2 of
-synthesized cells, the idle hold's 262 gates and 262 validity flops about 170 um2, and layout repair,
-hold and clock buffers about 1,000 um2. Both misses are listed with their causes in the pending list, and the
-settings that were tried without gain are in the record of runs W1 to W8.
+The grade's standard cells spend 74.37 mW on the layout that ships (run W9) and cover 16,883 um2, so
+both goals are missed. Run W6 reached 71.32 mW by letting the clock gates of 20 to 64 registers drive
+them without a tree, but those gates' edges failed sign-off's clock-pin slew limit at TT (run V4), and
+the trees were built again. Full scan adds 1,662 um2 to the 14,214 um2 of synthesized cells, the idle
+hold's 262 gates and 262 validity flops about 170 um2, and layout repair, hold and clock buffers about
+1,000 um2. Both misses are listed with their causes in the pending list, and the
+settings that were tried without gain are in the record of runs W1 to W9.
 
 Budgets at 667 ps
 ~~~~~~~~~~~~~~~~~
@@ -842,8 +840,9 @@ at SS with the flow's parasitics and 5% derate):
 Results
 ~~~~~~~
 
-The whole sign-off run G2 of ``signoff/paola_mca_1500.toml`` gave SIGNOFF PASS on the layout that
-commit 4fa1882 builds, and the project's own checks passed on it:
+These are the results of release 1.1's grade. The whole sign-off run G2 of ``signoff/paola_mca_1500.toml``
+gave SIGNOFF PASS on the layout that commit 4fa1882 builds, and the project's own checks passed on it.
+The recovered grade's figures are in the section above and in the record of runs W1 to W9.
 
 .. list-table::
    :header-rows: 1

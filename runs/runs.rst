@@ -343,16 +343,16 @@ area without the SRAMs.
      -
      - 17,233
      - ``t1-flow-timer.rst``
-   * - W1 to W8
-     - the grade's power and area recovery: idle hold, leaf-ordered scan chains, high-effort synthesis,
-       gates without trees; 71.32 mW (W6), 16,858 um2 (W8, goal 16,600 missed)
-     - 115,769 without fill and taps (W8)
-     - +18.8 (W8, flow)
+   * - W1 to W9
+     - the grade's power and area recovery: idle hold, leaf-ordered scan chains, high-effort synthesis;
+       W9 ships with 74.37 mW and 16,883 um2, both goals missed
+     - 116,061 without fill and taps (W9)
+     - +16.6 (sign-off, W9)
      - 0
-     - +4.3 (W8, flow)
+     - +0.7 (sign-off, W9)
      -
      -
-     - 16,858
+     - 16,883
      - ``w1-grade-recovery.rst``
    * - V2
      - clean checkout of ab20bfd, ``make signoff`` with ``--release``, three runs side by side: 1.41 GHz block and grade SIGNOFF PASS (release, 109 and 103 min); the ECO's run stopped for memory
@@ -376,3 +376,14 @@ area without the SRAMs.
      - pass
      -
      - ``v3-release.rst``
+   * - V4
+     - clean checkout of 70e9bb9, ``make signoff`` with ``--record``: 1.41 GHz and ECO DEFs bit for bit;
+       ECO sign-off stopped for memory; the grade (W8's layout) failed clock-pin slew and both goals
+     -
+     - +19.3 (sign-off, W8)
+     - 0
+     - +3.5 (sign-off, W8)
+     -
+     - pass (W8)
+     - 16,858
+     - ``v4-signoff.rst``

@@ -1,11 +1,11 @@
-W1 to W8: power and area recovery of the grade
+W1 to W9: power and area recovery of the grade
 ===============================================
 
 Run W0 split run G2's 84.35 mW and 17,461 um2 of standard cells by kind and unit. These runs aim a change
 at each large line of that split, cheapest first, and judge it on the routed layout: cell area by the
 flow's final report (3 um2 from sign-off's ``cell_area_um2`` on W1's layout), and standard-cell power by
 ``signoff run --only power``, whose ``power_mw - macro_power_mw`` is the goal's figure. Every run is the
-grade at 667 ps on the updated kit. Runs W1 to W6 were built on 4 threads, W7 and W8 on the flow's 8
+grade at 667 ps on the updated kit. Runs W1 to W6 were built on 4 threads, W7 to W9 on the flow's 8
 threads, which the release builds; the placement's draw moves the area of one setting by about 60 um2
 between thread counts.
 
@@ -85,12 +85,20 @@ global route together.
      - -4.7
      - not counted
    * - W8
-     - hold margin of 12 ps at global route; 8 threads, the layout that ships
+     - hold margin of 12 ps at global route; 8 threads
      - 16,858
      - 72.43
      - +18.8
      - +4.3
-     - +4.3BUF
+     - 2,040
+   * - W9
+     - W6's gates without trees taken out again, since they failed sign-off's clock-pin slew (run V4);
+       the layout that ships
+     - 16,883
+     - 74.37
+     - +16.8
+     - +0.1
+     - 2,028
 
 What each change did
 --------------------
@@ -123,8 +131,12 @@ Freed for repair at the tree, the 531 scan enable leaf buffers were sized from `
 built). In the grade they now stay as built.
 
 The tree builder put one ``BUFx12f`` behind most gates of 20 or more registers. In W5 those 455 buffers
-took 2.6 mW of internal power. A gate of up to 64 registers is now sized to ``ICGx5`` and drives them
-itself, which took 3.4 mW and 139 um2 off (W6). Gates of more registers keep their trees.
+took 2.6 mW of internal power. In W6 a gate of up to 64 registers was sized to ``ICGx5`` and drove them
+itself, which took 3.4 mW and 139 um2 off. The flow's timing did not flag its edges, but sign-off's clock
+check on W8's layout in run V4 did: 952 register clock pins behind such gates saw up to 101.64 ps of slew
+at TT against the limit of 60 ps (``u_array.g_store[18].u_line.held[36]``). At SS the gates of 24 to 31
+registers already reached 82.5 ps and those of 32 to 47 up to 116.9 ps, while the 10 gates of fewer than
+24 stayed under 44 ps, too few to matter. W9 builds the trees behind every gate again.
 
 Sign-off's electrical check found ``cfg_rst_n`` driving the first flop of its synchronizer directly on
 W6's layout: timed global placement had split the port's net before the flow's port buffers went in.
@@ -175,6 +187,15 @@ Tried and not kept
      - 16,704 um2, hold -9.0 ps
    * - Scan enable leaves of 96 loads and gates sized by their count, on W6's settings
      - 16,739 um2, hold -6.0 ps at 17 ends
+
+W9 is the layout that ships. Sign-off's checks on it (``signoff run --only
+slack,clocks,electrical,power,placement``) read setup +16.6 ps at SS and hold +0.7 ps at FF, and its own
+checks all pass, with the clock arrivals at SS within 312.7 to 338.3 ps (mean 325.4 ps, 25.6 ps from
+earliest to latest), inside both clock aims for the first time in the grade. Equivalence with the RTL
+passes. Its standard cells spend 74.37 mW and cover 16,883 um2, so both goals are missed, and both are
+listed in ``tb/pending``. W9 has not had a whole sign-off run. Run V4's whole run on W8 also found that
+sign-off's RTL check cannot read the idle hold's rotator stages, which are unpacked arrays with a clock
+for each element; that check is listed as a ``tool:`` row, with eqcheck's proof standing in.
 
 Where the area stands
 ---------------------
