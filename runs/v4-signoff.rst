@@ -90,8 +90,15 @@ mutants, coverage, crossings, slack (setup +19.3 ps at SS, hold +3.5 ps at FF), 
 (0.91% VDD, 0.96% VSS), DRC and LVS. The own checks passed: scan shift, four-state reset, area (SLVT
 27.71%), clocks, latency, slot and banned cells.
 
-The run took 163 minutes in all, from 15:52 to about 18:35. The builds took 21 minutes, the grade's
-sign-off run 123 minutes beside the ECO's and a CI dry run, and its own checks about 13 minutes. With
+The target ended with these lines (exit 2):
+
+.. code-block:: text
+
+   own-checks: PASS
+   ECO build: FAIL, 1,500 MHz grade: FAIL, in 139 minutes
+
+The run took 163 minutes in all, from 15:52 to 18:35. The builds took 21 minutes, the grade's
+sign-off run 123 minutes beside the ECO's and a CI dry run, and its own checks 13 minutes; the 139 minutes count from the start of the two sign-off lanes. With
 ``--record`` the grade's run wrote its 15 figures to ``runs/signoff.csv`` in the clone. They are not
 taken into the repository, since they belong to W8's layout and not to the one that ships.
 
