@@ -5,7 +5,7 @@ Run W0 split run G2's 84.35 mW and 17,461 um2 of standard cells by kind and unit
 at each large line of that split, cheapest first, and judge it on the routed layout: cell area by the
 flow's final report (3 um2 from sign-off's ``cell_area_um2`` on W1's layout), and standard-cell power by
 ``signoff run --only power``, whose ``power_mw - macro_power_mw`` is the goal's figure. Every run is the
-grade at 667 ps on the updated kit. Runs W1 to W6 were built on 4 threads, W7 to W9 on the flow's 8
+grade at 667 ps on the updated kit. Runs W2 to W6 were built on 4 threads, W1 and W7 to W9 on the flow's 8
 threads, which the release builds; the placement's draw moves the area of one setting by about 60 um2
 between thread counts.
 
