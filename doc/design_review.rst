@@ -372,3 +372,52 @@ pattern, and on five altered copies of the change.
      - moderate
      - ``make check`` runs the array testbench (``make array-test``, 91 s), so CI runs it too.
      - ``make array-test``.
+
+1,500 MHz grade, release 1.2: stage registers
+---------------------------------------------
+
+With the idle hold, each rotator stage is loaded by the gate of its own level. The stages were elements of
+the unpacked arrays ``stage_x`` and ``stage_y``, and sign-off's RTL reader maps such an array to memory and
+refuses one that is written on several clocks (run V4). Where ``HOLD`` is set, each stage is now a register
+of its own (``g_gain_level.level_x`` and ``g_stage[i].g_own.level_x``, the same for y), and the arrays only
+carry their outputs. Where it is clear, the arrays keep the registers, so the 1.41 GHz netlist is unchanged.
+The change was reviewed before the grade was built with it, by a reviewer who had not seen it, against the
+previous rotator and the specification's sections on the rotation array and the 1,500 MHz grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - Each stage must load the same value on the same level clock as before (gain stage on
+       ``load_clk[1]``, stage ``i + 1`` on ``load_clk[i + 2]``), with the complement rule unchanged, in both
+       grades.
+     - none
+     - None needed.
+     - Formal equivalence of the old and new rotator with ``HOLD`` 0 and 1 (8,507 of 8,507 cells proven),
+       which fails on a mutated copy; a per-bit clock comparison of all 409 register bits, which fails on
+       a copy with one stage on the wrong clock; the array testbench on both grades (321 and 274 passed
+       on each, 0 failed).
+   * - R14
+     - With ``HOLD`` clear the 1.41 GHz netlist must stay as signed off, since its layout is frozen.
+     - none
+     - The old form is kept in that branch.
+     - The 1.41 GHz synthesis with the change gives a netlist, register list and proof hints identical
+       byte for byte to the previous one. ``make frozen-def-check`` compares the routed DEF with run S6's.
+   * - R15
+     - No other array in the RTL may be one that a memory-mapping reader refuses.
+     - none
+     - None needed: every other unpacked array is written from one process on one clock.
+     - A read of each whole grade as sign-off's RTL check reads it, then ``proc; memory``: no refusal in
+       either grade (42 from the rotators before the change). ``signoff run --only rtl`` on the grade.
+   * - R16
+     - The path-class report names the gain stage and micro-rotation registers by their array names, so on
+       the grade both classes would drop out of the table without an error.
+     - moderate
+     - ``scripts/path_classes.tcl`` also matches the grade's register names.
+     - The class report on the grade's routed layout.

@@ -22,6 +22,12 @@ module rotator #(
   logic [STAGES:0]    vectoring;
   logic               quadrant_x;
   logic               quadrant_y;
+
+  // Stage registers, index 0 the gain stage
+  // Where levels hold apart, each stage is a register of its own and the array only carries their
+  // outputs, because readers that map an unpacked array to memory refuse one written on several clocks.
+  // Where every level shares the clock, the array holds the registers, so that the 1.41 GHz block keeps
+  // the register names of its signed-off layout.
   logic signed [17:0] stage_x [STAGES+1];
   logic signed [17:0] stage_y [STAGES+1];
 
@@ -91,9 +97,22 @@ module rotator #(
     return ((STAGES - stage) % 2) == 1;
   endfunction
 
-  always_ff @(posedge load_clk[1]) begin
-    stage_x[0] <= complement_stage(0) ? ~gain_x[32:15] : gain_x[32:15];
-    stage_y[0] <= complement_stage(0) ? ~gain_y[32:15] : gain_y[32:15];
+  if (HOLD) begin : g_gain_level
+    logic signed [17:0] level_x;
+    logic signed [17:0] level_y;
+
+    always_ff @(posedge load_clk[1]) begin
+      level_x <= complement_stage(0) ? ~gain_x[32:15] : gain_x[32:15];
+      level_y <= complement_stage(0) ? ~gain_y[32:15] : gain_y[32:15];
+    end
+
+    assign stage_x[0] = level_x;
+    assign stage_y[0] = level_y;
+  end else begin : g_gain_shared
+    always_ff @(posedge load_clk[1]) begin
+      stage_x[0] <= complement_stage(0) ? ~gain_x[32:15] : gain_x[32:15];
+      stage_y[0] <= complement_stage(0) ? ~gain_y[32:15] : gain_y[32:15];
+    end
   end
 
   // Micro-rotations
@@ -133,9 +152,22 @@ module rotator #(
       .sum      (next_y)
     );
 
-    always_ff @(posedge load_clk[i+2]) begin
-      stage_x[i+1] <= next_x;
-      stage_y[i+1] <= next_y;
+    if (HOLD) begin : g_own
+      logic signed [17:0] level_x;
+      logic signed [17:0] level_y;
+
+      always_ff @(posedge load_clk[i+2]) begin
+        level_x <= next_x;
+        level_y <= next_y;
+      end
+
+      assign stage_x[i+1] = level_x;
+      assign stage_y[i+1] = level_y;
+    end else begin : g_shared
+      always_ff @(posedge load_clk[i+2]) begin
+        stage_x[i+1] <= next_x;
+        stage_y[i+1] <= next_y;
+      end
     end
 
     assign decision[i+1] = ~sign_y;

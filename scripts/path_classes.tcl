@@ -35,8 +35,8 @@ set classes {}
 foreach pin [all_registers -data_pins] {
   set name [string map {\\ {}} [get_full_name $pin]]
   foreach {label pattern} {
-    "gain stage" {u_rotator\.stage_[xy]\[0\]}
-    "micro-rotation" {u_rotator\.stage_[xy]\[[1-9]\]}
+    "gain stage" {u_rotator\.(stage_[xy]\[0\]|g_gain_level\.level_[xy])}
+    "micro-rotation" {u_rotator\.(stage_[xy]\[[1-9]\]|g_stage\[[0-8]\]\.g_own\.level_[xy])}
     "column ordering" {u_column_order\.}
     "subband average" {u_average\.}
     "metrics" {u_metrics\.}
