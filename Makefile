@@ -28,7 +28,7 @@ SDC_FILE := constraints/paola_mca.sdc
 FLOW_CONFIG := flow/config.mk
 ROUTE_CONFIG := flow/route.mk
 ROUTE_SCRIPTS := $(addprefix flow/,cts_prepare.tcl cts_repair.tcl clock_trunk.tcl clock_balance.tcl \
-  grt_prepare.tcl grt_report.tcl stage_report.tcl final_report.tcl scan_restitch.tcl)
+  grt_prepare.tcl grt_report.tcl stage_report.tcl final_report.tcl scan_restitch.tcl clock_slew_check.tcl)
 PLACE_SCRIPTS := $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl))
 ifeq ($(GRADE),1500)
 PLACE_SCRIPTS += $(wildcard flow/grade/*)

@@ -121,3 +121,7 @@ estimate_parasitics -placement
 # Report the stage
 set stage 4_cts
 source [file join [file dirname [info script]] stage_report.tcl]
+
+# Check the clock-pin slew in sign-off's modes and corners
+set clock_slew_spef ""
+source [file join [file dirname [info script]] clock_slew_check.tcl]

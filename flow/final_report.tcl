@@ -31,3 +31,7 @@ if {[env_var_equals SCAN_ENABLE_FREE 1]} {
 # Report the stage
 set stage 6_final
 source [file join [file dirname [info script]] stage_report.tcl]
+
+# Check the clock-pin slew on the extracted wires
+set clock_slew_spef $spef
+source [file join [file dirname [info script]] clock_slew_check.tcl]
