@@ -18,10 +18,28 @@ set ::env(SETUP_SLACK_MARGIN) [expr {[info exists ::env(GRT_SETUP_MARGIN)] ? $::
 # Pad only the ends that miss the hold margin
 # By default hold repair also pads ends that meet it narrowly: in run G2 it added 2,700 of its 2,966
 # buffers after the worst hold slack had passed 4 ps.
-if {[info exists ::env(REPAIR_HOLD_ARGS)] && [info procs flow_repair_timing_helper] eq ""} {
+# Where GRT_READ_SDC is set, the constraints are read again on the global routes before repair, so that
+# the port budgets count from the register nearest the mean arrival there. The register chosen at the
+# tree read 11 ps late at FF on global routes (run W9), so repair saw every input path 11 ps better than
+# extraction did.
+if {[info procs flow_repair_timing_helper] eq ""
+    && ([info exists ::env(REPAIR_HOLD_ARGS)] || [env_var_equals GRT_READ_SDC 1])} {
   rename repair_timing_helper flow_repair_timing_helper
   proc repair_timing_helper {args} {
-    flow_repair_timing_helper {*}$args {*}$::env(REPAIR_HOLD_ARGS)
+    if {[env_var_equals GRT_READ_SDC 1]} {
+      set ::clock_tree_built 1
+      set ::SIGNOFF_MODE func
+      uplevel #0 [list read_sdc $::env(BLOCK_SDC)]
+      unset_case_analysis [get_ports scan_en]
+      set_false_path -from [get_ports scan_en]
+      set_propagated_clock [all_clocks]
+      puts "Port budgets counted again on the global routes"
+    }
+    set extra {}
+    if {[info exists ::env(REPAIR_HOLD_ARGS)]} {
+      set extra $::env(REPAIR_HOLD_ARGS)
+    }
+    flow_repair_timing_helper {*}$args {*}$extra
   }
 }
 

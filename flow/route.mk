@@ -18,16 +18,19 @@ export POST_FINAL_REPORT_TCL = $(LAYOUT_DIR)/final_report.tcl
 # Margins of the 1,500 MHz grade
 # The flow's final setup read 7.7 ps under sign-off's in run G2 and its global-route estimate 9 ps under,
 # so setup repair at global route keeps nothing more in hand. Hold is padded to 5 ps, the grade's aim, and
-# only at ends that miss it (REPAIR_HOLD_ARGS, in the tools' make include). At global route the margin is
-# 12 ps, since the input link's paths read up to 10 ps less hold after extraction than on global routes
-# (run W7: -4.7 ps at FF with a margin of 5 ps).
+# only at ends that miss it (REPAIR_HOLD_ARGS, in the tools' make include). At global route the port
+# budgets are counted again from the global routes' clock arrivals (run W10). The margin there is 12 ps,
+# since register-to-register ends still read up to 10 ps less hold after extraction, where the capture
+# clock grows against the launch.
 ifeq ($(PAOLA_GRADE),1500)
 export HOLD_SLACK_MARGIN = 5
 export GRT_SETUP_MARGIN = 0
 export GRT_HOLD_MARGIN = 12
+export GRT_READ_SDC = 1
 
 # Order each scan chain by clock leaf once the tree is built, so that few shift paths cross leaves and
 # need hold buffers (flow/scan_restitch.tcl)
 export SCAN_RESTITCH = 1
 export SCAN_ENABLE_LEAVES_HELD = 1
+
 endif
