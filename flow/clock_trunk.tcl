@@ -25,6 +25,24 @@ proc place_clock_buffer {name master_name x y input_net} {
   return $net
 }
 
+# Copy a clock gate onto the clock, enable and test enable of its original
+# The scan enable tree is held untouched until the tree is built, so its net is opened for the connection.
+proc copy_clock_gate {gate name master_name} {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  foreach pin {CLK ENA SE} {
+    set net [[$gate findITerm $pin] getNet]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$copy findITerm $pin] connect $net
+    $net setDoNotTouch $held
+  }
+  set gated_net [odb::dbNet_create $block ${name}_gclk]
+  $gated_net setSigType [[[$gate findITerm GCLK] getNet] getSigType]
+  [$copy findITerm GCLK] connect $gated_net
+  return $copy
+}
+
 # Split the clock gates whose registers lie in more than one tap column
 # A gate whose few registers spread along the strip gets a branch of over 100 um, and the tree builder
 # delays every register of the gate's tap to match it (in the grade, the buffer's address gates spread
@@ -56,17 +74,8 @@ if {[info exists ::env(CLOCK_GATE_SPLIT)] && $::env(CLOCK_GATE_SPLIT) == 1} {
     foreach entry [lrange $order 1 end] {
       set column [lindex $entry 0]
       set name "[$gate getName]_column$column"
-      set copy [odb::dbInst_create $block [$gate getMaster] $name]
-      # The scan enable tree is held untouched until the tree is built, so open its net for the connection
-      foreach pin {CLK ENA SE} {
-        set net [[$gate findITerm $pin] getNet]
-        set held [$net isDoNotTouch]
-        $net setDoNotTouch 0
-        [$copy findITerm $pin] connect $net
-        $net setDoNotTouch $held
-      }
-      set gated_net [odb::dbNet_create $block ${name}_gclk]
-      [$copy findITerm GCLK] connect $gated_net
+      set copy [copy_clock_gate $gate $name [[$gate getMaster] getName]]
+      set gated_net [[$copy findITerm GCLK] getNet]
       set sum_x 0.0
       set sum_y 0.0
       foreach sink [dict get $groups $column] {
@@ -83,6 +92,231 @@ if {[info exists ::env(CLOCK_GATE_SPLIT)] && $::env(CLOCK_GATE_SPLIT) == 1} {
     }
   }
   puts "Clock gate copies for registers in further columns: $copies"
+}
+
+# Let clock gates drive their registers without a tree
+# A gate's registers are split into clusters by location until the gate's rise transition at typical, with
+# the cluster's wire, reaches no register over CLOCK_GATE_DIRECT_SLEW. Each cluster gets a copy of the gate
+# of the smallest size that holds it, placed at its registers. A group that would need more than
+# CLOCK_GATE_DIRECT_COPIES gates keeps its gate and a tree.
+set direct_nets {}
+if {[info exists ::env(CLOCK_GATE_DIRECT)] && $::env(CLOCK_GATE_DIRECT) == 1} {
+  # Fit the GCLK rise transition at TT to intercept (ps) and slope (ps/fF), for 40 ps at CLK
+  # Between 11.5 and 46 fF each fit is within 0.5 ps of the SLVT Liberty tables, and rise is the slower edge.
+  set ::direct_gates {
+    ICGx2_ASAP7_75t_SL 3.0 3.33
+    ICGx3_ASAP7_75t_SL 3.8 2.22
+    ICGx4_ASAP7_75t_SL 4.3 1.66
+    ICGx5_ASAP7_75t_SL 5.5 1.336
+  }
+  # Price the wire as the flow's clock estimate does (M5), and each register pin as SDFHx1_ASAP7_75t_SL at TT
+  set ::direct_wire_resistance 0.0193
+  set ::direct_wire_capacitance 0.189
+  set ::direct_pin_capacitance 0.51
+
+  # Estimate a cluster's load and the path to its farthest register
+  # The wire is the cluster's rectilinear spanning tree. The farthest register sees the whole load at the
+  # end of its path, which bounds its Elmore delay from above.
+  proc cluster_load {points} {
+    set count [llength $points]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+      set sum_x [expr {$sum_x + [lindex $point 1]}]
+      set sum_y [expr {$sum_y + [lindex $point 2]}]
+    }
+    set center_x [expr {$sum_x / $count}]
+    set center_y [expr {$sum_y / $count}]
+    set reach 0.0
+    set distance {}
+    set outside {}
+    foreach point $points {
+      lassign $point sink x y
+      set reach [expr {max($reach, abs($x - $center_x) + abs($y - $center_y))}]
+      lappend distance Inf
+      lappend outside 1
+    }
+    set length 0.0
+    set next 0
+    lset distance 0 0.0
+    for {set step 0} {$step < $count} {incr step} {
+      lset outside $next 0
+      set length [expr {$length + [lindex $distance $next]}]
+      lassign [lindex $points $next] sink x y
+      set best Inf
+      set chosen -1
+      for {set index 0} {$index < $count} {incr index} {
+        if {![lindex $outside $index]} {
+          continue
+        }
+        lassign [lindex $points $index] other other_x other_y
+        set gap [expr {min([lindex $distance $index], abs($other_x - $x) + abs($other_y - $y))}]
+        lset distance $index $gap
+        if {$gap < $best} {
+          set best $gap
+          set chosen $index
+        }
+      }
+      set next $chosen
+    }
+    set load [expr {$count * $::direct_pin_capacitance + $length * $::direct_wire_capacitance}]
+    return [list $load $reach $center_x $center_y]
+  }
+
+  # Pick the smallest gate that keeps a cluster's slew under the bound, else none
+  proc cluster_gate {points} {
+    lassign [cluster_load $points] load reach
+    foreach {master intercept slope} $::direct_gates {
+      set gate_slew [expr {$intercept + $slope * $load}]
+      set wire_slew [expr {log(9) * $::direct_wire_resistance * $reach * $load}]
+      set slew [expr {hypot($gate_slew, $wire_slew)}]
+      if {$slew <= $::env(CLOCK_GATE_DIRECT_SLEW)} {
+        return [list $master $slew]
+      }
+    }
+    return {}
+  }
+
+  # Halve a cluster across its longer side until each half has a gate
+  proc split_cluster {points} {
+    set gate [cluster_gate $points]
+    if {$gate ne {}} {
+      return [list [list {*}$gate $points]]
+    }
+    if {[llength $points] < 2} {
+      return {}
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set points [lsort -real -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    set low [split_cluster [lrange $points 0 $half-1]]
+    set high [split_cluster [lrange $points $half end]]
+    if {$low eq {} || $high eq {}} {
+      return {}
+    }
+    return [concat $low $high]
+  }
+
+  set column_width [expr {($core_right - $core_left) / 8}]
+  set direct_groups 0
+  set direct_copies 0
+  set moved_enables 0
+  set held_nets {}
+
+  # List the scan enable leaves with their places
+  set enable_leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match scan_en_leaf* [$inst getName]]} {
+      lassign [$inst getLocation] leaf_x leaf_y
+      lappend enable_leaves [[$inst findITerm Y] getNet] $leaf_x $leaf_y
+    }
+  }
+  set kept_trees 0
+  set worst_slew 0.0
+  set sizes {}
+  set clock_gates {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+      lappend clock_gates $inst
+    }
+  }
+  foreach gate $clock_gates {
+    set points {}
+    foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$sink getInst] eq $gate} {
+        continue
+      }
+      set box [[$sink getInst] getBBox]
+      lappend points [list $sink [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+    }
+    if {[llength $points] < $::env(CLOCK_GATE_DIRECT_LEAST)} {
+      continue
+    }
+    set clusters [split_cluster $points]
+    if {$clusters eq {} || [llength $clusters] > $::env(CLOCK_GATE_DIRECT_COPIES)} {
+      incr kept_trees
+      continue
+    }
+
+    # Keep the first cluster on the gate, and copy the gate for each other one
+    # Copies take the name of a column copy with a part number, which the merge before the proof reads.
+    set base [$gate getName]
+    if {![regexp {_column[0-7]$} $base]} {
+      lassign [cluster_load $points] load reach center_x
+      set column [expr {max(0, min(7, int(($center_x - $core_left) / $column_width)))}]
+      set base ${base}_column$column
+    }
+    set part 0
+    foreach cluster $clusters {
+      lassign $cluster master slew members
+      if {$part == 0} {
+        set driver $gate
+        $driver swapMaster [$db findMaster $master]
+      } else {
+        set driver [copy_clock_gate $gate ${base}_part$part $master]
+        set gated_net [[$driver findITerm GCLK] getNet]
+        foreach member $members {
+          set sink [lindex $member 0]
+          $sink disconnect
+          $sink connect $gated_net
+        }
+        incr direct_copies
+      }
+      lassign [cluster_load $members] load reach center_x center_y
+      $driver setLocation [expr {round($center_x * $dbu)}] [expr {round($center_y * $dbu)}]
+      $driver setPlacementStatus PLACED
+
+      # Take the test enable from the nearest scan enable leaf
+      # The original's leaf can lie far from a gate that was moved or copied to its registers, and the
+      # leaves are held as built: such a net read 403 ps at SS against 320 ps (run W10b).
+      set gate_x [expr {round($center_x * $dbu)}]
+      set gate_y [expr {round($center_y * $dbu)}]
+      set nearest_net NULL
+      set nearest_distance Inf
+      foreach {leaf_net leaf_x leaf_y} $enable_leaves {
+        set distance [expr {abs($leaf_x - $gate_x) + abs($leaf_y - $gate_y)}]
+        if {$distance < $nearest_distance} {
+          set nearest_distance $distance
+          set nearest_net $leaf_net
+        }
+      }
+      set enable_pin [$driver findITerm SE]
+      set enable_net [$enable_pin getNet]
+      set on_leaf 0
+      foreach iterm [$enable_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match scan_en_leaf* [[$iterm getInst] getName]]} {
+          set on_leaf 1
+        }
+      }
+      if {$on_leaf && $nearest_net ne "NULL" && $nearest_net ne $enable_net} {
+        foreach net [list $enable_net $nearest_net] {
+          dict set held_nets $net [$net isDoNotTouch]
+          $net setDoNotTouch 0
+        }
+        $enable_pin disconnect
+        $enable_pin connect $nearest_net
+        foreach net [list $enable_net $nearest_net] {
+          $net setDoNotTouch [dict get $held_nets $net]
+        }
+        incr moved_enables
+      }
+      lappend direct_nets [[[$driver findITerm GCLK] getNet] getName]
+      dict incr sizes $master
+      set worst_slew [expr {max($worst_slew, $slew)}]
+      incr part
+    }
+    incr direct_groups
+  }
+  puts [format "Clock gates that drive their registers: %d groups, %d copies, %d trees kept, estimate at most %.1f ps" \
+    $direct_groups $direct_copies $kept_trees $worst_slew]
+  dict for {master count} $sizes {
+    puts "  $master: $count"
+  }
+  puts "Test enables moved to the nearest scan enable leaf: $moved_enables, [expr {[llength $enable_leaves] / 3}] leaves"
 }
 
 # Take the registers and clock gates off the port net
@@ -173,6 +407,12 @@ foreach inst [$block getInsts] {
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
+set gated_nets [lmap name $gated_nets {
+  if {$name in $direct_nets} {
+    continue
+  }
+  set name
+}]
 puts "Building the trees behind [llength $gated_nets] clock gates"
 clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated_nets
 

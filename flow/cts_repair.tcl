@@ -84,14 +84,34 @@ set_false_path -from [get_ports scan_en]
 # strip, and sign-off holds their pins to the library slew limit in every mode.
 # In the grade the leaves stay as built: freed, repair sized them up to x24 for their fanout alone, since
 # no timed path runs through them (run W3: 158 um2 against 62 um2 as built).
+# A held leaf is freed where placement has spread its loads over more than SCAN_ENABLE_LEAF_SPAN um of
+# half-perimeter, since the leaves are grouped before global placement: in run W10d one leaf's loads
+# spanned 108 by 62 um and its far pins read 475 ps at SS against 320 ps.
+set freed_leaves 0
 foreach inst [$block getInsts] {
   if {[env_var_equals SCAN_ENABLE_LEAVES_HELD 1] && [string match scan_en_leaf* [$inst getName]]} {
-    continue
+    set leaf_net [[$inst findITerm Y] getNet]
+    set xs {}
+    set ys {}
+    foreach iterm [$leaf_net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+    if {$span <= $::env(SCAN_ENABLE_LEAF_SPAN)} {
+      continue
+    }
+    incr freed_leaves
   }
   if {[string match scan_en_* [$inst getName]]} {
     $inst setDoNotTouch 0
     [[$inst findITerm Y] getNet] setDoNotTouch 0
   }
+}
+if {[env_var_equals SCAN_ENABLE_LEAVES_HELD 1]} {
+  puts "Scan enable leaves freed for slew repair: $freed_leaves"
 }
 
 # Hold the input ports' nets as placed

@@ -75,6 +75,15 @@ if {[env_var_equals KEEP_PORT_BUFFERS 1]} {
     puts "Port $name: buffer added before [llength $loads] loads"
   }
   detailed_placement
+
+  # Hold each port's net to its buffer through setup repair
+  # Repair rebuffered cfg_rst_n and put the synchronizer's first flop back on the port (run W10b).
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] eq "INPUT" && $name ni {clk cfg_clk scan_en scan_mode} && ![string match scan_in* $name]} {
+      [$bterm getNet] setDoNotTouch 1
+    }
+  }
 }
 
 # Repair setup at the slow corner and legalize again

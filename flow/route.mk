@@ -32,5 +32,15 @@ export GRT_READ_SDC = 1
 # need hold buffers (flow/scan_restitch.tcl)
 export SCAN_RESTITCH = 1
 export SCAN_ENABLE_LEAVES_HELD = 1
+export SCAN_ENABLE_LEAF_SPAN = 60
 
+# Let gates of 20 registers or more drive them without a tree, each copy of a gate at 50 ps or less at
+# typical by its estimate (flow/clock_trunk.tcl), and keep a tree where that needs more than four gates.
+# Sign-off holds clock-pin slew at TT to 60 ps. The estimate read 112 ps where sign-off found 101.6 ps on
+# run W8's layout, so it errs high, and the 10 ps left cover leaf wires routed on M2 and M3, which have
+# twice the resistance of M5.
+export CLOCK_GATE_DIRECT = 1
+export CLOCK_GATE_DIRECT_LEAST = 20
+export CLOCK_GATE_DIRECT_SLEW = 50
+export CLOCK_GATE_DIRECT_COPIES = 4
 endif

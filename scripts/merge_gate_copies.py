@@ -3,9 +3,11 @@
 
 The clock trunk step (CLOCK_GATE_SPLIT=1) gives the registers of each further tap column a copy of
 their integrated clock gate, named <original>_column<N>, connected to the clock, enable and test enable
-nets of the original. In the logic the copy is the same gate as its original. This script reads the
-routed flat netlist and writes one in which each copy is folded back into its original, so that the
-equivalence checker finds one gate per RTL gate again:
+nets of the original. Where a gate drives its registers without a tree (CLOCK_GATE_DIRECT=1), each further
+cluster of them gets a copy named <original>_column<N>_part<K>, and a moved gate or copy takes its test
+enable from the nearest scan enable leaf. In the logic the copy is the same gate as its original. This
+script reads the routed flat netlist and writes one in which each copy is folded back into its original,
+so that the equivalence checker finds one gate per RTL gate again:
 
   - every load of the copy's gated clock (GCLK) net is moved to the original's GCLK net,
   - the copy instance and the declaration of its GCLK net are removed.
@@ -36,8 +38,9 @@ import gzip
 import re
 import sys
 
-# Instance name of a copy: the original's name and the tap column of the copy's registers
-COPY_NAME = re.compile(r'^(?P<original>.+)_column(?P<column>[0-7])$')
+# Instance name of a copy: the original's name, the tap column of the copy's registers and, for a
+# gate that drives its registers without a tree, the part of the column's registers that it drives
+COPY_NAME = re.compile(r'^(?P<original>.+)_column(?P<column>[0-7])(?:_part(?P<part>[0-9]+))?$')
 
 # Pins of the integrated clock gate
 GATE_INPUTS = ('CLK', 'ENA', 'SE')
