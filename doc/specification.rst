@@ -785,17 +785,39 @@ below is aimed at a line of that split, and the grade's layout was judged after 
      - repair sized the leaves up for their fanout alone (158 against 62 um2); the first flop of a chain
        could not be padded behind its port
      - W5
-   * - Each input port gets a buffer of its own after placement
-     - timed global placement had left the ``cfg_rst_n`` synchronizer's first flop on its port
-     - W7
+   * - Each input port gets a buffer of its own after placement, and its net is held to that buffer
+       from then on
+     - timed global placement, and later setup repair, had left the ``cfg_rst_n`` synchronizer's first
+       flop on its port
+     - W7, W10c
+   * - With ``HOLD_IDLE`` set, each rotator stage is a register of its own instead of an element of an
+       unpacked array
+     - sign-off's RTL reader maps such an array to memory and refuses one written on several clocks; the
+       1.41 GHz netlist is unchanged (design review)
+     - W10a
+   * - The port budgets are counted again on the global routes before hold repair
+     - they still counted from the register chosen at the tree, which reads 11 ps late at FF on the
+       global routes, so repair saw every input path that much better than extraction did
+     - H1, W10a
+   * - A clock gate of 20 registers or more drives them without a tree, split across copies placed at
+       its registers until its Liberty transition and the cluster's wire give at most 50 ps at TT; a group
+       that would need more than four gates keeps its tree
+     - the tree put a buffer behind most such gates; sign-off bounds clock-pin slew to 60 ps at TT
+     - D1, W10b
+   * - Moved gates and copies take the nearest scan enable leaf, and a leaf whose loads placement spread
+       over more than 60 um is freed for slew repair
+     - the leaves are grouped before global placement, and such nets reached 475 ps at SS against the
+       limit of 320 ps
+     - W10c to W10e
 
-The grade's standard cells spend 74.37 mW on the layout that ships (run W9) and cover 16,883 um2, so
-both goals are missed. Run W6 reached 71.32 mW by letting the clock gates of 20 to 64 registers drive
-them without a tree, but those gates' edges failed sign-off's clock-pin slew limit at TT (run V4), and
-the trees were built again. Full scan adds 1,662 um2 to the 14,214 um2 of synthesized cells, the idle
-hold's 262 gates and 262 validity flops about 170 um2, and layout repair, hold and clock buffers about
-1,000 um2. Both misses are listed with their causes in the pending list, and the
-settings that were tried without gain are in the record of runs W1 to W9.
+The grade's standard cells spend 73.38 mW on the layout that ships (run W10e) and cover 16,844 um2 by the
+flow's final report, so both goals are missed, by 1.38 mW and 244 um2. Run W6 reached 71.32 mW by letting
+one ``ICGx5`` drive up to 64 registers, but its edges failed sign-off's clock-pin slew limit at TT (run
+V4). Bounded to the limit, the same idea needs 173 more gates, each clocked in every cycle, and saves
+about 1 mW. Full scan adds 1,662 um2 to the 14,214 um2 of synthesized cells, the idle hold's 262 gates and
+262 validity flops about 170 um2, and layout repair, hold and clock buffers about 1,000 um2. Both misses
+are listed with their causes in the pending list, and the settings that were tried without gain are in
+the records of runs W1 to W9 and W10.
 
 Budgets at 667 ps
 ~~~~~~~~~~~~~~~~~

@@ -354,6 +354,18 @@ area without the SRAMs.
      -
      - 16,883
      - ``w1-grade-recovery.rst``
+   * - H1, D1, W10a to W10e
+     - the grade for release 1.2: rotator stages as registers of their own (sign-off's RTL check
+       passes), port budgets counted again at global route, clock gates without a tree bounded to the
+       clock-pin slew, scan enable leaves mended; W10e ships with 73.38 mW and 16,844 um2
+     - 115,754 without fill and taps (W10e)
+     - +16.7 (flow, W10e)
+     - 0
+     - +2.2 (flow, W10e)
+     -
+     -
+     - 16,844
+     - ``w10-grade-release.rst``
    * - V2
      - clean checkout of ab20bfd, ``make signoff`` with ``--release``, three runs side by side: 1.41 GHz block and grade SIGNOFF PASS (release, 109 and 103 min); the ECO's run stopped for memory
      -
