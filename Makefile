@@ -210,7 +210,8 @@ eco-def-check: eco
 # compared with run E3's, and the grade is built. The two whole sign-off runs then go side by side, each
 # on SIGNOFF_JOBS jobs, the grade's started a few minutes later so that their largest steps do not meet.
 # The pre-update layout's own whole run is make signoff-frozen. Each run writes build/signoff/NAME.out and
-# its status to build/signoff/NAME.status.
+# its status to build/signoff/NAME.status. A lane passes when the command exits 0 (SIGNOFF PASS, or OPEN on
+# rows that the pending list names) and its own checks pass; the last line gives the command's verdict too.
 SIGNOFF_JOBS ?= 3
 SIGNOFF_STAGGER ?= 300
 
@@ -229,7 +230,8 @@ signoff:
 	wait; \
 	for name in eco grade; do echo "== $$name"; grep -E '^(SIGNOFF |sign-off command|own-)' build/signoff/$$name.out; done; \
 	verdict() { [ "$$(cat build/signoff/$$1.status 2>/dev/null)" = 0 ] && echo PASS || echo FAIL; }; \
-	echo "ECO build: $$(verdict eco), 1,500 MHz grade: $$(verdict grade), in $$(( (SECONDS - start) / 60 )) minutes"; \
+	said() { grep -oE '^SIGNOFF [A-Z]+' build/signoff/$$1.out | tail -n 1 | cut -d' ' -f2; }; \
+	echo "ECO build: $$(verdict eco) (sign-off $$(said eco)), 1,500 MHz grade: $$(verdict grade) (sign-off $$(said grade)), in $$(( (SECONDS - start) / 60 )) minutes"; \
 	[ "$$(verdict eco)$$(verdict grade)" = PASSPASS ]
 
 # Sign-off of the build that GRADE selects, with its own checks
