@@ -399,3 +399,15 @@ area without the SRAMs.
      - pass (W8)
      - 16,858
      - ``v4-signoff.rst``
+   * - V5, V6
+     - clean checkouts of 49da820 (V5) and 3661bf4 (V6), ``make signoff`` with ``--record`` on 4 jobs a
+       lane: 1.41 GHz and ECO DEFs bit for bit, ECO build SIGNOFF PASS, grade (W10e) SIGNOFF OPEN on its
+       two goals alone, own checks pass (V6; V5's were lost with the machine); V6 declares release 1.2
+     -
+     - +21.9 and +16.7 (sign-off)
+     - 0
+     - +7.0 and +2.1 (sign-off)
+     -
+     - pass
+     - 18,113 and 16,847
+     - ``v6-release.rst``

@@ -14,19 +14,20 @@ paola_mca,synth_cells,103086
 paola_mca,timed_endpoints,94594
 paola_mca,wire_length_um,732587
 paola_mca_1500,bench_matrices_per_us,121.4
-paola_mca_1500,cell_area_um2,17461.1
+paola_mca_1500,cell_area_um2,16847.1
 paola_mca_1500,core_area_um2,49007.5
 paola_mca_1500,die_area_um2,51438.2
-paola_mca_1500,excepted_endpoints,1722
+paola_mca_1500,excepted_endpoints,2246
 paola_mca_1500,exceptions,12
-paola_mca_1500,hold_slack_ns,0.009325
+paola_mca_1500,hold_slack_ns,0.002144
 paola_mca_1500,max_delays_ns,10.667
 paola_mca_1500,period_ns,0.667
-paola_mca_1500,power_mw,186.398
-paola_mca_1500,setup_slack_ns,0.036892
-paola_mca_1500,synth_cells,109627
-paola_mca_1500,timed_endpoints,94093
-paola_mca_1500,wire_length_um,721518
+paola_mca_1500,power_mw,175.461
+paola_mca_1500,setup_slack_ns,0.016709
+paola_mca_1500,std_cell_power_mw,73.3846
+paola_mca_1500,synth_cells,105168
+paola_mca_1500,timed_endpoints,96093
+paola_mca_1500,wire_length_um,746863
 paola_mca_eco,bench_matrices_per_us,114.2
 paola_mca_eco,cell_area_um2,18113.4
 paola_mca_eco,core_area_um2,49007.5

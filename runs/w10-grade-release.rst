@@ -186,4 +186,7 @@ What was not checked
 W10e's sign-off clock check and gate-level runs are left to the whole sign-off run of release 1.2. D1 and
 H1 were judged only by the checks in the table. The hand-off views of W10c read the estimator inputs at
 -3.40 ps of setup at SS in flat timing (``est_data[117]`` to ``u_rx.head[117]``), where sign-off reads
-+13.1 ps on the same path; the difference was not traced.
++13.1 ps on the same path; the difference was not traced. On W10e's views, written after run V6, flat
+timing reads the estimator inputs at +37.07 ps of setup at SS, so it did not recur there (record of run
+V6 and the integration guide). Run V6 ran W10e's whole sign-off: the clock check and the gate-level runs
+passed, and only the two goals are open.
