@@ -420,4 +420,6 @@ previous rotator and the specification's sections on the rotation array and the 
        the grade both classes would drop out of the table without an error.
      - moderate
      - ``scripts/path_classes.tcl`` also matches the grade's register names.
-     - The class report on the grade's routed layout.
+     - The class report on the grade's routed layout, run on run W10e's layout after run V6: both classes
+       are found, the gain stage at +10.6 ps (to ``g_gain_level.level_y[4]``) and the micro-rotation at
+       +18.6 ps (to ``g_stage[5].g_own.level_x[17]``).

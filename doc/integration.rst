@@ -258,9 +258,9 @@ the clock pin.
      - 13.8
      - 142.5 to 162.9
 
-The 1,500 MHz grade's arrivals, from its own clock check on the routed layout of run W9 (release 1.2's
-recovered grade) with the flow's parasitics, and its models' insertion from ``make grade-handoff`` on the
-same layout:
+The 1,500 MHz grade's arrivals, from its own clock check on the routed layout of run W10e (release 1.2's
+grade) with the flow's parasitics, and its models' insertion from ``make grade-handoff`` on the same
+layout, run in the clone of run V6 after that run had ended:
 
 .. list-table:: Insertion delay of the 1,500 MHz grade, ps
    :header-rows: 1
@@ -273,44 +273,44 @@ same layout:
      - Timing model, min to max
    * - ``clk``
      - SS
-     - 325.4 (312.7 to 338.3)
-     - 25.6
-     - 9.8
-     - 282.8 to 327.5
+     - 353.8 (337.9 to 363.4)
+     - 25.5
+     - 9.5
+     - 267.8 to 360.8
    * - ``clk``
      - TT
-     - 259.8 (249.1 to 271.2)
-     - 22.1
-     - 7.4
-     - 229.5 to 262.9
+     - 280.6 (265.8 to 289.5)
+     - 23.7
+     - 5.8
+     - 219.4 to 289.4
    * - ``clk``
      - FF
-     - 225.3 (213.8 to 236.4)
-     - 22.6
-     - 8.5
-     - 199.9 to 231.6
+     - 241.4 (227.5 to 250.5)
+     - 23.0
+     - 5.8
+     - 193.2 to 250.8
    * - ``cfg_clk``
      - SS
-     - 214.3 (207.5 to 215.9)
-     - 8.5
-     - 1.5
-     - 189.8 to 204.6
+     - 207.0 (202.3 to 210.4)
+     - 8.1
+     - 2.0
+     - 191.0 to 206.1
    * - ``cfg_clk``
      - TT
-     - 171.7 (163.5 to 173.0)
-     - 9.5
-     - 4.0
-     - 151.5 to 165.8
+     - 165.2 (158.9 to 168.2)
+     - 9.4
+     - 2.6
+     - 151.0 to 165.7
    * - ``cfg_clk``
      - FF
-     - 148.8 (138.7 to 150.6)
-     - 12.0
-     - 5.8
-     - 130.1 to 145.7
+     - 142.8 (134.6 to 145.8)
+     - 11.2
+     - 4.5
+     - 129.0 to 144.4
 
-The recovered grade's mean arrival at SS is 1.4 ps earlier on ``clk`` and 11.5 ps later on ``cfg_clk``
-than release 1.1's (run G2), and 23.7 ps and 32.4 ps earlier than run E2's figures above, so balance to
-the views of the grade that you build.
+The grade's mean arrival at SS is 28.4 ps later on ``clk`` and 7.3 ps earlier on ``cfg_clk`` than on the
+layout before it (run W9), so balance to the views of the grade that you build. The arrivals are those of
+the own clock check in run V6, which read the same figures on the same layout.
 
 Balance your tree to the model's latency, not to the clock pin. The registers on port paths lie within
 30 ps of the mean arrival at every corner (the sign-off limit), so the port budgets below hold for every
@@ -462,20 +462,20 @@ top of it, the 1.5 mW that the specification adds for each SRAM. If your chip bu
 SRAMs from their Liberty, add 159.2 mA for the block. If it counts them from an estimate of its own, add
 120.6 mA. Otherwise use the whole 260.4 mA.
 
-The 1,500 MHz grade has the same straps. Its figures, from the sign-off command's power check on the
-recovered grade's layout (run W9) at 667 ps, with the drop of run V4 on the layout before it (W8):
+The 1,500 MHz grade has the same straps. Its figures, from the sign-off command's power and IR drop
+checks on the layout of release 1.2 (run W10e, signed off in run V6) at 667 ps:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 1,500 MHz grade, run W9
+     - 1,500 MHz grade, run V6
      - Release 1.1's grade, run G2
    * - Power at TT, bench workload at 667 ps
-     - 176.4 mW
+     - 175.5 mW
      - 186.4 mW
    * - Of which standard cells
-     - 74.4 mW
+     - 73.4 mW
      - 84.3 mW
    * - Of which SRAMs, from their Liberty
      - 75.1 mW (4.2 mW each)
@@ -484,21 +484,21 @@ recovered grade's layout (run W9) at 667 ps, with the drop of run V4 on the layo
      - 27.0 mW (1.5 mW each)
      - 27.0 mW
    * - Current at 0.7 V, whole block
-     - 252.0 mA
+     - 250.7 mA
      - 266.3 mA
    * - Current without the SRAMs' Liberty power
-     - 144.8 mA
+     - 143.4 mA
      - 159.1 mA
    * - Current without any SRAM power
-     - 106.2 mA
+     - 104.8 mA
      - 120.5 mA
    * - Static drop inside the block, VDD and VSS
-     - 0.91% (6.38 mV) and 0.96% (6.75 mV) on W8 (V4), not run on W9
+     - 0.91% (6.40 mV) and 0.91% (6.34 mV)
      - 1.02% and 0.98%
 
-The same rule applies as for the 1.41 GHz block: add 144.8 mA where your budget counts the SRAMs from
-their Liberty, 106.2 mA where it counts them from an estimate of its own, and otherwise 252.0 mA. The
-recovery did not gate any SRAM's clock, so the SRAM figures are those of release 1.1. A real macro would
+The same rule applies as for the 1.41 GHz block: add 143.4 mA where your budget counts the SRAMs from
+their Liberty, 104.8 mA where it counts them from an estimate of its own, and otherwise 250.7 mA. The
+grade does not gate any SRAM's clock, so the SRAM figures are those of release 1.1. A real macro would
 draw less than its Liberty's flat energy per edge when ``ce_in`` is low, which these figures do not show.
 
 Routing over the block
@@ -681,11 +681,21 @@ turned.
      - +1.63, ``scan_in[15]`` hold
      - pass
 
-On the recovered grade's views (``make grade-handoff-compare``, on run W9's layout) 112 of the same 120
-checks lie within 3 ps, and the comparison fails on the other eight, all at the ``cfg_*`` inputs: at
-input setup the models read 3.21 ps (SS), 3.29 ps (TT) and 3.31 ps (FF) less slack than the netlist, in
-both modes, against slacks of 4.9 to 5.2 ns, and at input hold at TT 3.58 ps more, against 116.2 ps. The
-miss is listed as open. On release 1.1's grade (run G2) all 120 lay within 2.32 ps.
+On the grade's views of release 1.2 (``make grade-handoff`` and ``grade-handoff-compare`` on run W10e's
+layout, in the clone of run V6 after that run had ended) ``grade-handoff-check`` passed, and 114 of the
+same 120 checks lie within 3 ps. The comparison fails on the other six, the ``cfg_*`` input setup in both
+modes, where the models read 3.36 ps (SS), 3.50 ps (TT) and 3.77 ps (FF) less slack than the netlist,
+against slacks of 4.87 to 5.17 ns. The worst of these inputs, ``cfg_wdata[8]``, has a port net of
+13.0 fF from its pin on the east edge. The model gives that net as a lumped pin capacitance, and the
+``BUFx2_ASAP7_75t_R`` that the constraints put at each input takes 45.92 ps to drive it at SS, against
+42.58 ps into the net with its resistance in flat timing: 3.34 of the 3.36 ps (both paths printed in
+full, one session each). The models are therefore pessimistic at these inputs, by more than the
+tolerance, and the miss stays listed as open. Run W9's views had failed the same six checks (3.21 to
+3.31 ps) and two more, the ``cfg_*`` input hold at TT. The other groups differ by 1.20 ps at most. At
+FF the ``est_*`` inputs keep +1.25 ps of hold in flat timing of these constraints with a zero outside
+delay (+2.21 ps in the model, +2.14 ps by sign-off in run V6, which takes its reference register per
+corner), so the least outside delay of 0 holds there with little to spare. On release 1.1's grade (run G2) all 120
+lay within 2.32 ps.
 
 Some checks are not compared, and the target lists each of them with its reason:
 

@@ -692,7 +692,8 @@ grade's settings apply only under ``GRADE=1500``.
    :width: 600
    :alt: Routed layout of the 1,500 MHz grade
 
-   The recovered grade's routed layout of run W8, which run V4 rebuilds (drawn by ``make grade-picture``).
+   The grade's routed layout of release 1.2 (run W10e, rebuilt bit for bit and signed off in run V6; drawn by
+   ``make grade-picture``).
 
 What changed for the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -810,8 +811,8 @@ below is aimed at a line of that split, and the grade's layout was judged after 
        limit of 320 ps
      - W10c to W10e
 
-The grade's standard cells spend 73.38 mW on the layout that ships (run W10e) and cover 16,844 um2 by the
-flow's final report, so both goals are missed, by 1.38 mW and 244 um2. Run W6 reached 71.32 mW by letting
+The grade's standard cells spend 73.38 mW on the layout that ships (run W10e, and by sign-off in run V6)
+and cover 16,844 um2 by the flow's final report (16,847 um2 by sign-off), so both goals are missed, by 1.38 mW and 247 um2. Run W6 reached 71.32 mW by letting
 one ``ICGx5`` drive up to 64 registers, but its edges failed sign-off's clock-pin slew limit at TT (run
 V4). Bounded to the limit, the same idea needs 173 more gates, each clocked in every cycle, and saves
 about 1 mW. Full scan adds 1,662 um2 to the 14,214 um2 of synthesized cells, the idle hold's 262 gates and
@@ -822,92 +823,133 @@ the records of runs W1 to W9 and W10.
 Budgets at 667 ps
 ~~~~~~~~~~~~~~~~~
 
-Worst setup slack of each class on the grade's routed layout (run G2's layout, ``scripts/path_classes.tcl``
-at SS with the flow's parasitics and 5% derate):
+Worst setup slack of each class on the grade's routed layout of release 1.2 (run W10e's layout in the
+clone of run V6, ``scripts/path_classes.tcl`` at SS with the flow's parasitics and 5% derate, which read
+a few ps below sign-off), and on release 1.1's (run G2):
 
 .. list-table::
    :header-rows: 1
 
    * - Class
      - Path
-     - Slack at 667 ps
+     - W10e
+     - G2
    * - Gain stage
      - operand register, six-term signed-digit sum, 33-bit prefix add, stage register
+     - +10.6 ps
      - +29.2 ps
    * - Micro-rotation
      - 18-bit prefix add or subtract chosen by the decision bit
+     - +18.6 ps
      - +42.7 ps
    * - Column ordering
      - SRAM read register into the L1-norm ordering
+     - +15.4 ps
      - +47.9 ps
    * - Subband average
      - reciprocal times sum
+     - +16.3 ps
      - +38.7 ps
    * - Metrics
      - condition number and capacity
+     - +21.1 ps
      - +54.8 ps
    * - SRAM read
      - macro output to the capture register next to it
+     - +309.9 ps
      - +308.1 ps
    * - Input ports
-     - estimator link, 285 ps outside
-     - +32.2 ps
+     - estimator and report links, 285 and 355 ps outside
+     - +29.6 ps (``rpt_ready``)
+     - +32.2 ps (``est_data[5]``)
    * - Output ports
      - report link and scan outputs
+     - +71.7 ps
      - +97.3 ps
    * - Crossings
      - into the first synchronizer stage, bounded to one period
+     - +405.3 ps
      - +461.1 ps
+
+The recovery traded the slack of G2's logic for power and area: repair stops at its margin, so every
+logic class now sits 10 to 21 ps from the clock. The class names follow the registers of the idle
+hold, so the gain stage and micro-rotation classes are found in both forms of the rotator (design
+review, row R16).
 
 Results
 ~~~~~~~
 
-These are the results of release 1.1's grade. The whole sign-off run G2 of ``signoff/paola_mca_1500.toml``
-gave SIGNOFF PASS on the layout that commit 4fa1882 builds, and the project's own checks passed on it.
-The recovered grade's figures are in the section above and in the record of runs W1 to W9.
+These are the results of release 1.2's grade. The whole sign-off run V6 of ``signoff/paola_mca_1500.toml``
+on the layout that commit 3661bf4 builds (run W10e's) gave SIGNOFF OPEN with 26 checks passed and only the
+two goals open, both listed in the pending list, and the project's own checks passed on it. Release
+1.1's grade (run G2) is given beside it.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Required
+     - Run V6 (W10e)
      - Run G2
    * - Setup at SS, ``func``
      - at least 0 at 667 ps (aim +10 ps)
+     - +16.7 ps (TT +112.6, FF +149.5)
      - +36.9 ps (TT +117.1, FF +155.8)
    * - Hold, both modes
      - at least 0 at SS and FF (aim +5 ps)
+     - +16.6 ps at SS, +2.1 ps at FF (aim missed)
      - +23.7 ps at SS, +9.3 ps at FF
    * - Setup at SS, ``shift``
      - at least 0 at 10 ns
+     - +4,878.3 ps
      - +4,719.7 ps
    * - Workload throughput
      - at least 120 matrices/us
      - 121.4 matrices/us
+     - 121.4 matrices/us
    * - Latency, buffer read to result write
      - at most 380 cycles
      - 357 cycles (latency check)
+     - 357 cycles (latency check)
    * - SLVT share
      - at most 28% of instances
+     - 25.68% of 115,821 (area check)
      - 24.75% of 125,128 (area check)
    * - Static drop
      - at most 3% per rail
+     - 0.91% VDD, 0.91% VSS at 175.5 mW
      - 1.02% VDD, 0.98% VSS at 186.4 mW
+   * - Standard-cell power on the workload (goal)
+     - at most 72.0 mW
+     - 73.38 mW (missed)
+     - 84.35 mW
+   * - Standard-cell area (goal)
+     - at most 16,600 um2
+     - 16,847 um2 (missed)
+     - 17,461 um2
    * - Port registers from the mean clock arrival
      - within 30 ps
+     - 10.4 ps at SS (sign-off), 9.5 ps (own check)
      - 15.3 ps at SS
+   * - Clock-pin slew
+     - at most 60 ps at TT
+     - 51.1 ps
+     - passed
    * - Banned instances
      - none
+     - none in the layout, no banned name in the RTL
      - none in the layout, no banned name in the RTL
    * - Slot
      - outline, pins, pin order, macros, grid of the 1.41 GHz layout
      - equal (slot check)
+     - equal (slot check)
 
-The mean clock arrival at SS is 340.6 ps by sign-off timing, within the clock section's aim of 350 ps.
-The arrivals at SS spread over 47.8 ps (297.4 to 345.2 ps by the project's clock check with the flow's
-parasitics), against the aim of 30 ps: the taps are evened to the latest, and the means of the taps
-still differ by up to 22 ps (run C5). The grade's insertion delays per corner and its supply figures are
-in the integration guide.
+The mean clock arrival at SS is 364.6 ps by sign-off timing and 353.8 ps by the project's clock check
+with the flow's parasitics (337.9 to 363.4 ps, a spread of 25.5 ps within the aim of 30 ps), so the
+clock section's insertion aim of 350 ps is missed by 3.8 to 14.6 ps; G2 met it (340.6 ps) with 47.8 ps of
+spread. The mean moved later from run W9 (325.4 ps by the clock check) to W10e, whose gates of 20
+registers or more drive them without a tree; the cause within that change was not traced. The grade's insertion
+delays per corner and its supply figures are in the integration guide.
 
 Internal interfaces
 -------------------
