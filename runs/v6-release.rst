@@ -145,9 +145,14 @@ loads one corner at a time and so takes a port budget's reference register per c
 (``u_array.g_rotator[6].u_code_line.held[15]`` at FF), while the flow loads all three and takes one
 (``u_array.g_rotator[8].u_rotator.g_stage[2].g_own.level_x[14]``). With sign-off's parasitics at FF the
 two registers' clocks arrive 0.04 ps apart (232.83 and 232.87 ps early, 268.06 and 268.67 ps late), so the
-choice of reference does not explain the end. The flow's final report read +2.2 ps at FF as well, so the
-12 ps kept at global route were lost in detailed routing and extraction; that loss was not traced
-further. The grade's aim of +5 ps at FF stays missed by 2.9 ps.
+choice of reference does not explain the end. The flow's global-route stage, read in the clone's logs,
+shows where the margin went: hold repair there aims at 12 ps, but stopped at +4.2 ps at FF with the
+router's warning that it could not repair every hold check within the margin (853 buffers inserted, worst
+end ``u_report.held_second``). The flow's final report read +2.2 ps at FF, as sign-off does, so detailed
+routing and extraction took about 2 ps more; which ends repair gave up on, and why (setup on the same
+paths, or the buffers' reach), was not traced. The grade's aim of +5 ps at FF stays missed by 2.9 ps. A
+scripted hold ECO on the routed database would be the next step; it was not written, since any change to
+the layout needs another whole run.
 
 Run V5, which gave no release
 -----------------------------
