@@ -147,7 +147,7 @@ loads one corner at a time and so takes a port budget's reference register per c
 two registers' clocks arrive 0.04 ps apart (232.83 and 232.87 ps early, 268.06 and 268.67 ps late), so the
 choice of reference does not explain the end. The flow's global-route stage, read in the clone's logs,
 shows where the margin went: hold repair there aims at 12 ps, but stopped at +4.2 ps at FF with the
-router's warning that it could not repair every hold check within the margin (853 buffers inserted, worst
+repair's warning that it could not mend every hold check within the margin (853 buffers inserted, worst
 end ``u_report.held_second``). The flow's final report read +2.2 ps at FF, as sign-off does, so detailed
 routing and extraction took about 2 ps more; which ends repair gave up on, and why (setup on the same
 paths, or the buffers' reach), was not traced. The grade's aim of +5 ps at FF stays missed by 2.9 ps. A
