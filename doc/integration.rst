@@ -374,12 +374,16 @@ against a zero delay outside, with 8 ps of hold uncertainty. In shift mode ``clk
 Resets
 ------
 
-``rst_n`` resets the core and ``cfg_rst_n`` the register port. Both are active low and may be asserted
-and released at any time, because each is synchronized in its own domain by two flops on assertion and
-on release. What each reset does is in the interface description, section Resets.
+``rst_n`` resets the core and ``cfg_rst_n`` the register port. Both are active low, and each is
+synchronized in its own domain by two flops on assertion and on release. Hold each reset pin low for at
+least three rising edges of its own clock, with that clock running. The register port is undefined until
+its first reset, so at power-up release ``rst_n`` only after ``cfg_rst_n`` has been low for three
+``cfg_clk`` edges. Within these limits either reset may be asserted and released at any time, with no
+timing against ``clk`` or ``cfg_clk``. What each reset does is in the interface description, section
+Resets.
 
 Their constraint is a ``set_max_delay`` of 709 ps from the pin to the first flop, without clock latency,
-and no hold check. Your reset source therefore needs no timing against ``clk`` or ``cfg_clk``.
+and no hold check.
 
 While ``scan_mode`` is high, a low reset pin resets its domain at once, without the synchronizer, and
 reaches every register directly. The tester must hold both resets steady while it shifts.
@@ -704,7 +708,7 @@ Some checks are not compared, and the target lists each of them with its reason:
 * The resets have no hold check. Their setup check is a bound of one core period from the pin to the
   first flop without clock latency, which a model cannot express, because its arcs hold the clock
   insertion. The models read 147 to 573 ps more slack than the netlist there. Judge the reset bound on
-  the netlist. Your reset source needs no timing against the clocks (see Resets).
+  the netlist. Your reset source needs no timing against the clocks, within the limits of section Resets.
 
 ``make handoff-compare-negative`` adds 10 ps to every clock-to-output table of the ``rpt_*`` pins in a
 copy of the SS model and compares that copy. It passes only when the comparison fails at exactly the

@@ -197,21 +197,26 @@ The receiver learns ``T`` from run 0. Any of these events is a framing error:
   differs from run 0's;
 * a beat without ``est_start`` while no segment is open.
 
+A run 1 to 7 that ends late raises its error at the beat that should have carried ``est_last``.
+
 On a framing error the open segment is discarded, ``FRAMING_ERRORS`` counts one, and beats are taken and
 dropped until the next beat with ``est_start``. A start flag that arrives in the middle of a segment both
-counts the error and opens a new segment with that beat. Beats that are dropped while no segment is open
-count one error for each run of dropped beats, not one for each beat. ``est_ready`` stays high while
-beats are dropped. After a core reset the receiver is in the state "no segment open" and drops beats
-without counting errors until the first ``est_start``.
+counts the error and opens a new segment with that beat. After a complete segment, the first beat without
+``est_start`` counts one error, and the beats after it up to the next ``est_start`` count none, whatever idle
+cycles lie between them. Beats dropped after any other framing error count no further error. ``est_ready``
+stays high while beats are dropped. After a core reset the receiver is in the state "no segment open" and
+drops beats without counting errors until the first ``est_start``.
 
 A segment is complete when the last beat of run 7 is taken. Only complete segments are analysed.
 
 Rate
 ~~~~
 
-The receiver takes one beat in every cycle while it has buffer space. A segment of ``T`` tones is
-``8*ceil(T/2)`` beats. The corner-turn buffer holds two segments. ``est_ready`` falls when both banks hold
-segments that are complete or filling and neither may be overwritten yet.
+The receiver takes one beat in every cycle while it has buffer space. When a start beat is taken at the edge
+after the previous segment's last beat, ``est_ready`` is low at the second edge after that start beat, for
+one cycle. A segment of ``T`` tones is ``8*ceil(T/2)`` beats. The corner-turn buffer holds two segments.
+``est_ready`` falls when both banks hold segments that are complete or filling and neither may be
+overwritten yet.
 
 Report link
 -----------
@@ -220,7 +225,9 @@ A word is transferred at a rising edge of ``clk`` at which ``rpt_valid`` and ``r
 Once ``rpt_valid`` is high, it and ``rpt_data`` and ``rpt_last`` stay unchanged until the word is taken.
 ``rpt_ready`` may change in any cycle. The block sends one record for each subband of each complete
 segment, in segment order and, within a segment, in subband order. A record is two words, and ``rpt_last``
-is high on the second.
+is high on the second. With the array idle and ``rpt_ready`` high, a segment's first record word is
+offered 384 + 10(n - 1) to 393 + 10(n - 1) cycles after its last beat is taken, with ``n`` the tone count
+of its first subband.
 
 Subbands
 ~~~~~~~~
@@ -304,13 +311,17 @@ Every average of a quantity ``x`` over the ``n`` tones of a subband is
 Register port
 -------------
 
-An access starts when ``cfg_req`` rises, with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable from that
-edge until ``cfg_ack`` rises. The block raises ``cfg_ack`` when the access is complete and holds it, with
-``cfg_rdata`` for a read, until it sees ``cfg_req`` low; ``cfg_ack`` then falls. The next request may rise
-in the cycle after ``cfg_ack`` is seen low. Registers in the ``cfg_clk`` domain answer within three
-``cfg_clk`` edges. Core registers are read through a synchronizer in each direction and answer within
-twelve ``cfg_clk`` edges while ``clk`` runs. Unmapped addresses read as 0 and ignore writes. Writes to
-read-only registers are ignored. Every access is acknowledged.
+An access starts when ``cfg_req`` rises, with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable from that edge
+until ``cfg_ack`` rises. The block raises ``cfg_ack`` when the access is complete and holds it, with
+``cfg_rdata`` for a read, until it sees ``cfg_req`` low: ``cfg_ack`` falls at the second ``cfg_clk`` edge at
+which ``cfg_req`` is low. The next request may rise in the cycle after ``cfg_ack`` is seen low. Registers in
+the ``cfg_clk`` domain answer within three ``cfg_clk`` edges. Core registers are read through a synchronizer
+in each direction and answer within twelve ``cfg_clk`` edges while ``clk`` runs. Unmapped addresses read as 0
+and ignore writes. Writes to read-only registers are ignored. Every access is acknowledged.
+
+``clk`` may stop at any edge while ``cfg_rst_n`` is high. The core and its outputs then hold, and core
+register reads and commits wait for it. It must run while ``cfg_rst_n`` is low and for four ``cfg_clk``
+periods after it rises.
 
 Registers
 ~~~~~~~~~
@@ -359,7 +370,7 @@ Registers
      - R
      - ``clk``
      - 2
-     - setting that the next segment takes
+     - the committed bits 3:0 as written (9 to 15 are not read as 8), which the next segment takes
    * - 0x104
      - ``CORE_RANK_THRESHOLD``
      - R
@@ -443,5 +454,9 @@ reset values one edge after that, so that no beat is taken by logic that is abou
        must lower ``cfg_req`` and start again. Registers return to their reset values. The shadow copy
        keeps its value and is not loaded again until the core has seen the request fall.
 
-A beat offered in the first cycle after ``rst_n`` rises is taken once the core has left reset. An access
-requested in the first cycle after ``cfg_rst_n`` rises completes normally.
+Hold each reset pin low for at least three rising edges of its own clock, with that clock running. The
+register port is undefined until its first reset, so at power-up release ``rst_n`` only after
+``cfg_rst_n`` has been low for three ``cfg_clk`` edges. Within these limits either reset may be asserted
+and released at any time, with no timing against ``clk`` or ``cfg_clk``, a beat offered in the first
+cycle after ``rst_n`` rises is taken once the core has left reset, and an access requested in the first
+cycle after ``cfg_rst_n`` rises completes normally.

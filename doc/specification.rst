@@ -255,8 +255,14 @@ buffer's bank rule. Take alternating segments of 256 and ``k`` tones at full lin
 is read in ``256*II`` cycles, the short one fills the other bank meanwhile, and the next long segment can
 start to fill only once the first bank is free, which takes ``4*256 = 1024`` cycles. Each ``256 + k``
 matrices then take ``256*II + 1024`` cycles, which gives 101 M matrices/s at ``II = 10`` for ``k = 1``
-against the front end's peak of 100 M. At ``II = 12`` it would be 94 M. Steady 256-tone segments run at
-141 M matrices/s, one matrix every ten cycles.
+at 709 ps (108 M at 667 ps) against the front end's peak of 100 M. At ``II = 12`` it would be 94 M.
+Steady 256-tone segments run at 141 M matrices/s at 709 ps, one matrix every ten cycles.
+
+The throughput targets (100 M matrices/s, 120 M for the 1,500 MHz grade) are figures of the bench
+workload: 15 segments of Rayleigh channels of 256, 17, 1, 128, 256, 3, 64, 255, 1, 17, 256, 32, 200, 2
+and 256 tones, sent back to back at full link rate with ``rpt_ready`` high. Its figure counts the tones of
+segments 2 to 15 over the time from the last record of segment 1 to that of segment 15. Other mixes can
+run slower, as the alternating segments above show.
 
 The rotator count sets the size. At 21 rotators the netlist that is built now has 103,086 cells by the
 sign-off command's count (run S6), of which 22,535 are registers. Run S3 had brought it to 102,473
